@@ -1,0 +1,42 @@
+include = "signoff/autoharp_nat.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/autoharp_nat/1_synth.v"
+odb = "build/autoharp_nat/7_final.odb"
+gds = "build/autoharp_nat/7_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/autoharp_nat.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/autoharp_nat.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.*", "u_ctrl.*"]
+reason = "four-phase request and acknowledge between clk_fabric and clk_core, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.*", "u_ctrl.*"]
+reason = "address, write data and read data are held stable while the handshake is open"
