@@ -1,0 +1,176 @@
+Autoharp-NAT design review
+==========================
+
+The architecture was reviewed against the requirements before design work began.
+Each finding below was shown with a concrete failing case and fixed in the
+architecture, and the Autoharp-NAT specification describes the design as fixed. A
+second review followed when the pipeline changed (the adjust stage, the latency of
+13 and the fixed life of result store entries), and its cases are listed separately.
+
+The last column names the test or run that covers each row. A bench run is a run of
+the signoff testbench selected with ``+test=NAME``. The Murphi models run with
+``make model``. Whether a run has passed is recorded with the runs, not here.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The platform model of ``fakeram_256x128`` ORs each write into the old word.
+       After the key table clear every slot reads unknown, a deleted key stays valid,
+       and a state change that clears a bit reads back wrong once the result has left
+       the forwarding store.
+     - high
+     - The project models the macro itself (a write replaces the word, ``rd_out`` is
+       unknown after a cycle without a read) and names that model in every
+       simulation. The RTL uses ``rd_out`` only in the cycle after a read.
+     - bench ``clear``, ``engine``, ``forwarding``
+   * - R2
+     - A generation bit cannot mark an install. It does not fit in columns 0 and 1,
+       which are exactly 256 bits, columns 2 and 3 get no edge at line rate, a one-bit
+       toggle aliases after two installs with no packet between them, and a stale
+       forwarding entry of the index's previous connection wins after a quiet link.
+     - high
+     - No generation bit. The engine pins the tracker seed beside the result store
+       until a packet's result supersedes it or a free edge writes it, and store
+       entries live a fixed five cycles (S1).
+     - ``nat_pipeline.m``, bench ``engine``
+   * - R3
+     - Connections are installed after their SYN has gone to the slow path, so the
+       tracker never sees the originator's window scale. With scale 7 an ACK
+       advertising 502 means 64,256 bytes, and the next full segment is dropped.
+     - high
+     - The install seed carries state SYN_SENT and the originator's end, window and
+       scale. The header vector carries the window-scale option, so the responder's
+       scale is learned from its SYN-ACK.
+     - bench ``tracker``
+   * - R4
+     - Firmware reads of columns 2 and 3 find no free edge while one row carries a
+       packet every two cycles, and the AHB bus would stall for the whole burst.
+     - medium
+     - Table accesses are engine commands that firmware starts and polls, and no AHB
+       transfer waits for an SRAM. An access to columns 2 and 3 ends with BUSY after
+       4096 cycles without a free edge.
+     - bench ``record_read``
+   * - R5
+     - The first cycle after reset is not defined. The core synchronizer loses beat 0
+       at the release edge and can pass a lone beat 1, and an AHB master released by
+       the same HRESETn issues NONSEQ while the slave is still held.
+     - medium
+     - The core leaves reset on the edge that ``core_ready`` shows, and a beat 1
+       without its beat 0 is discarded. ``rst_fabric_n`` is used as a synchronous
+       reset, so it has no release window.
+     - bench ``reset_core``, ``reset_fabric``
+   * - R6
+     - Local reset synchronizers alone do not let the fabric see a core reset, so it
+       cannot answer ERROR. A request left pending across a short core reset is
+       performed after the fabric has answered ERROR, and a retried INSERT installs
+       twice.
+     - medium
+     - The fabric keeps a synchronized copy of the core's ready state and answers
+       ERROR from it. After its reset the core takes a request only once it has seen
+       the request low. Minimum reset widths are stated.
+     - ``nat_handshake.m``, bench ``reset_core``
+   * - R7
+     - ``hdr_out_verdict`` and ``hdr_out_conn`` come from data registers without
+       reset and are unknown for at least 12 cycles after reset.
+     - low
+     - The egress valid, first and verdict registers are reset.
+     - four-state reset simulation ``scripts/xprop_reset``
+   * - R8
+     - A utilization of 53% cannot hold for the placeable core and the whole core at
+       once. Sized on the placeable area the outline is 238 x 159 um, which cannot
+       hold two macro rows of 84 um.
+     - high
+     - Utilization is standard cells plus macros over the core area at the
+       floorplan, as the floorplan tool and sign-off count it. The placeable density
+       is recorded beside it.
+     - floorplan check ``scripts/check_floorplan.tcl``
+   * - R9
+     - Hold buffers on the SRAM inputs (50 ps of hold, up to about five buffers on
+       each of 16 x 138 inputs), hold buffers on flops, spare cells and the clock
+       tree add 8,800 to 14,200 cells after synthesis, far more than one way of about
+       2,000.
+     - medium
+     - The size estimate counts placed cells. The SRAM clock pins join the register
+       tree, and the two macros of a pair share their address and write-data nets.
+       ``NUM_WAYS`` is set after the first placement.
+     - cell counts of the first synthesis and placement in runs/
+   * - R10
+     - M6 and M8 both run horizontally, so the grid as planned has no via between
+       them, and M1 to M6 have no path to the M9 supply pins.
+     - medium
+     - Sparse vertical M7 straps join M6 to M8.
+     - signoff grid and ir checks on the first routed run
+   * - R11
+     - A 12 um spine is below the 14 um width under which rows get no taps. It would
+       be blocked except where it crosses the corridor, leaving no room for the way
+       merge or the clock root.
+     - low
+     - The spine is 14 um, and the outline follows from utilization.
+     - floorplan check ``scripts/check_floorplan.tcl``
+   * - R12
+     - The SRAM read, bank mux, 104-bit compare and wire to the spine take about
+       850 ps at SS with RVT cells (an estimate), over the 833 ps period.
+     - medium
+     - The compare has its own cycle (cycle 4). The latency is 13 cycles, three under
+       the bound.
+     - placed timing report in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A packet at *t* + 5 reads the row on the edge of the write-back of a packet at
+       *t* of the same connection, and the read wins. If the forwarding entry expires
+       when its write reaches the SRAM (*t* + 11), the reader's T1 in *t* + 13 finds
+       neither the entry nor the new record, and the update is lost.
+     - high
+     - Store entries live a fixed five cycles (*t* + 10 to *t* + 14), three cycles
+       past the latest landing edge, and the store has three entries.
+     - bench ``forwarding``, ``nat_pipeline.m``
+   * - S2
+     - Checks III and IV compare the acknowledgement with the receiver's window
+       fields before the receiver's sequence delta is removed. On a connection with a
+       payload edit every ACK is off by the delta, so good segments are dropped and
+       bad ones can pass.
+     - high
+     - An adjust stage in cycle 7 computes ``ack_o = ack - delta[r]`` and the
+       segment end ahead of the tracker, so every window stays in its sender's
+       original numbering. The latency goes from 12 to 13.
+     - bench ``deltas``
+   * - S3
+     - An engine access to columns 2 and 3 waits for an edge that no packet uses, and
+       at line rate on one row none comes. An install that writes its seed there
+       waits forever, and firmware polls a command that never ends.
+     - medium
+     - INSERT does not write the tracker columns, because the seed is pinned. A seed
+       write or a record read waits at most 4096 cycles and then ends with BUSY, and
+       an INSERT that finds a seed pending does the same.
+     - bench ``record_read``
+   * - S4
+     - The core leaves reset on an edge that depends on where ``rst_core_n`` rises
+       relative to ``clk_core``. The parser cannot tell it from the pin, so a header
+       sent just after the rise can lose beat 0 and leave a lone beat 1.
+     - medium
+     - ``core_ready`` comes from a ready flop beside the synchronizer's second stage
+       and rises on the release edge. A header is accepted in a cycle with
+       ``core_ready`` high, and a lone beat 1 is discarded.
+     - bench ``reset_core``

@@ -1,0 +1,677 @@
+Autoharp-NAT specification
+==========================
+
+Autoharp-NAT is the connection-tracked NAT rewrite engine of the 400G DPU. It is
+one flat hard block on ASAP7 with sixteen ``fakeram_256x128`` macros and about
+50,000 placed cells. The datapath runs on ``clk_core`` at 1.2 GHz and takes one
+packet every two cycles (600 Mpps), which covers minimum frames at 400 Gb/s. The
+AHB-Lite front end runs on ``clk_fabric`` at 500 MHz. The DPU places two copies,
+one per 400GbE port.
+
+What is seen at the ports and registers is given in the Autoharp-NAT interface.
+This document describes how the block is built to meet it.
+
+Data flow
+---------
+
+A packet arrives as two 256-bit beats on consecutive cycles. ``nat_ingress``
+registers them at the west edge and picks the inner tuple of a tunnelled packet or
+the outer tuple of any other. One ``nat_hash`` instance per way turns the tunnel
+flag and the 104-bit key into a 9-bit slot index. ``nat_key_table`` reads that slot
+in every way and compares it, and a hit gives a 9-bit connection index and a
+direction bit. ``nat_conn_table`` reads the 512-bit connection record, and
+``nat_tcp_tracker`` checks the TCP window and state and sends the tracker's part of
+the record back to the table. ``nat_rewrite`` patches addresses, ports, sequence and
+acknowledgement numbers and updates the checksums incrementally. ``nat_egress``
+drives the header out at the east edge with its verdict.
+
+The header beats travel in ``nat_header_delay``, a clock-gated delay line of 256-bit
+stages that runs from the west band along the corridor to the rewrite unit. A beat 1
+follows its beat 0 one stage behind, so one 256-bit line carries both. Every packet
+takes every stage whatever its verdict, so all packets have the same latency and
+leave in arrival order.
+
+Firmware reaches the block over AHB-Lite. ``nat_ahb_slave`` carries each transfer
+into the core by a handshake, and ``nat_ctrl`` holds the registers, the drop
+counters (one per drop reason, saturating), the coarse time, the key table clear and
+``nat_insert_engine``, which runs the engine commands. Bit 2 of CTRL is kept free for
+the A1 liberal window mode.
+
+The parameter ``NUM_WAYS`` on ``autoharp_nat`` sets the number of key table ways. It
+is 3 or 4, and 4 is planned. A way costs about 2,000 cells, and the value is fixed
+after the first placement so that the placed count comes nearest 50,000.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which beat 0 is on ``hdr_in``. An SRAM access in a cycle is
+performed at the clock edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 45 25
+
+   * - Cycle
+     - Unit
+     - Work
+     - Registered at the end
+   * - 0
+     - ``nat_ingress``
+     - beat 0 captured when ``core_ready`` is high
+     - beat 0, packet valid
+   * - 1
+     - ``nat_ingress``, ``nat_hash``
+     - beat 1 captured, tuple chosen, one hash per way
+     - 105-bit key, slot index per way, forced miss
+   * - 2
+     - ``nat_key_table``
+     - slot address to the key macros, index bit 8 selects the bank
+     - key slot read
+   * - 3
+     - ``nat_key_table``
+     - bank mux in each way's channel
+     - slot per way
+   * - 4
+     - ``nat_key_table``
+     - compare in every way, lowest matching way wins
+     - hit, connection index, direction
+   * - 5
+     - ``nat_conn_table``
+     - address to the four record macros of the row (index bit 8)
+     - record read
+   * - 6
+     - ``nat_conn_table``
+     - row mux, 512-bit record gathered
+     - record
+   * - 7
+     - ``nat_tcp_tracker``, adjust stage
+     - segment end, ``ack_o = ack - delta[r]``, event class, translation select
+     - adjusted fields
+   * - 8
+     - ``nat_tcp_tracker``, T1
+     - forward match, forwarding mux, window checks I to IV, state table
+     - check results, forwarded state
+   * - 9
+     - ``nat_tcp_tracker``, T2
+     - learning, window maxima, next state, verdict
+     - result, entered into the result store
+   * - 10
+     - ``nat_conn_table``, ``nat_rewrite``
+     - write-back of columns 2 and 3, translation and deltas to the rewrite
+     - record write (or write buffer)
+   * - 11
+     - ``nat_rewrite``
+     - address, port, sequence and acknowledgement patch, checksum partial sums
+     - partial sums
+   * - 12
+     - ``nat_rewrite``, ``nat_egress``
+     - beat 0 final
+     - egress beat 0
+   * - 13
+     - ``nat_egress``
+     - beat 0 on ``hdr_out``, L4 checksum folded into beat 1
+     - egress beat 1
+   * - 14
+     - ``nat_egress``
+     - beat 1 on ``hdr_out``
+     -
+
+The stage split inside cycles 7 to 13 may move in the RTL, but the latency stays 13,
+the tracker loop stays two cycles, and every output comes straight from a register.
+
+Latency
+~~~~~~~
+
+The latency is 13 cycles. The key table takes three of them because the SRAM read,
+the bank mux, the 104-bit compare and the wire to the spine come to about 850 ps at
+SS with RVT cells, over the 833 ps period, so the compare has a cycle of its own.
+This figure is an estimate, since the macro has a typical view only. The record read
+takes two cycles and the row mux gathers the 512 bits from four macros in the
+second.
+
+The adjust stage in cycle 7 adds one cycle ahead of the tracker. It exists because
+of the sequence deltas. The tracker sees every packet before it is rewritten, so it
+keeps each direction's window fields in that direction's original numbering. A
+sender's acknowledgement, however, counts the receiver's bytes as they left the
+block, in the receiver's rewritten numbering. Checks III and IV therefore compare
+``ack_o = ack - delta[r]`` with the receiver's fields. The subtraction followed by a
+32-bit compare and the forwarding mux does not fit one cycle at SS. Because
+``delta[r]`` lives in column 1 or 0, which packets never write, ``ack_o`` depends on
+nothing that the loop forwards, so it is computed before the loop together with the
+segment end and the event class.
+
+The requirements allow 16 cycles. The key read and the record read stand in series,
+so any later stage for the record bus or for the header crossing the block would
+come out of the three cycles that remain. Such a change moves the record schedule
+below and is reviewed like any other change of the architecture.
+
+Tracker loop
+------------
+
+The tracker loop is the one recurrence in the block. A packet's result is registered
+at the end of its cycle 9 and feeds T1 directly. The next packet of the same
+connection can arrive two cycles later, and its T1 is then in the first cycle after
+that register is loaded. The loop is therefore two cycles long:
+
+* T1 matches the connection against the result store and the pending seed, selects
+  the youngest match or else the record read from the SRAM, runs window checks I to
+  IV and looks up the state table.
+* T2 applies learning, the window maxima and the next state and gives the verdict.
+
+The link cannot be stalled, so a third cycle in the loop would leave such a packet
+without its input. Everything that depends only on the packet and on columns 0 and 1
+is kept out of the loop in the adjust stage.
+
+The loop must keep at least 120 ps of setup slack at SS after placement, because the
+A1 change for TIME_WAIT adds gates to its next-state decode and must close on metal
+alone.
+
+Record schedule
+---------------
+
+Every packet with a hit reads the four macros of its row at the end of cycle 5 and
+writes columns 2 and 3 of that row at the end of cycle 10. A dropped packet writes
+back the fields it was checked against, unchanged, so every result that entered the
+store reaches the SRAM. Packets start at least two cycles apart, at any spacing of
+two cycles or more.
+
+Write buffer
+~~~~~~~~~~~~
+
+The macros are single-port. For a packet that arrives in cycle *t*, the write-back
+edge *t* + 10 meets a read only when another packet of the same row arrived in
+*t* + 5. The read wins and the write waits in a one-entry write buffer, which writes
+at *t* + 11. That edge is always free on the row. A read there would need a packet
+at *t* + 6, one cycle after the one at *t* + 5, and a write-back there would need a
+packet at *t* + 1. Neither can exist. The buffer thus empties in the cycle after it
+fills, before the next write-back can need it (at *t* + 12 at the earliest), so one
+entry is enough.
+
+Result store
+~~~~~~~~~~~~
+
+A later packet of the same connection that read the row before the writer's result
+reached the SRAM must find that result in the store. For a writer that arrived in
+*t*, with its result entered at the end of *t* + 9:
+
+============  ==========  ========  =========================================
+Later packet  Read edge   T1 cycle  Writer's result found in
+============  ==========  ========  =========================================
+*t* + 2       *t* + 7     *t* + 10  store, the SRAM is not yet written
+*t* + 3       *t* + 8     *t* + 11  store
+*t* + 4       *t* + 9     *t* + 12  store
+*t* + 5       *t* + 10    *t* + 13  store, the read won and the write waits
+*t* + 6       *t* + 11    *t* + 14  SRAM
+============  ==========  ========  =========================================
+
+An entry must therefore be matchable from *t* + 10 to *t* + 13. The store keeps it
+for five cycles, *t* + 10 to *t* + 14, which is three cycles after the latest edge at
+which its write can land (*t* + 11). Three cycles is the distance from a read edge
+to T1, so the life holds without relying on the free edge after a buffered write.
+
+Results enter at most every second cycle. Entries entered at the ends of cycles *e*,
+*e* + 2 and *e* + 4 are all live in cycle *e* + 5, and the entry of *e* has expired
+before one entered at *e* + 6 becomes live. The store holds three entries, and a new
+result always finds an expired one to replace. The youngest matching entry wins,
+and any match wins over the SRAM.
+
+The life is fixed rather than ended by the write. An entry removed when its write
+reaches the SRAM would be gone before a packet that read the row on the write's own
+edge reaches T1. The fixed life also empties the store on a quiet link, so a reused
+connection index never meets a result of its previous connection.
+
+Pending seed
+~~~~~~~~~~~~
+
+When one row carries a packet every two cycles, every edge of that row's columns 2
+and 3 is taken, the reads on one phase and the write-backs on the other. An INSERT
+therefore does not write the tracker columns. The engine writes columns 0 and 1 on
+an edge without a packet read of the row, and holds the tracker seed (REC8 to REC15)
+as a pinned entry beside the result store. T1 matches the pin like a store entry
+that is older than every store entry. Until the pin is released it covers whatever
+columns 2 and 3 hold from power-up or from the index's previous connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Event
+     - Pin released
+     - Why nothing is lost
+   * - A packet of the connection enters its result into the store
+     - from the next cycle
+     - the store entry carries the seed forward, and its write-back reaches the SRAM
+       even for a dropped packet
+   * - The seed is written into columns 2 and 3 at an edge *e* with no packet read,
+       packet write, buffered write or engine access on the row
+     - after cycle *e* + 2
+     - a packet that read the row before *e* read it at *e* - 1 at the latest and
+       reaches T1 in *e* + 2
+   * - DELETE of the connection
+     - when the command ends
+     - after the drain no packet that found the keys can still reach T1
+
+There is one pin. An INSERT that finds it held waits for its release, up to the
+engine limit below. The engine writes columns 0 and 1 and sets the pin before it
+writes the first key, so a packet that finds a key always finds its translation and
+its seed.
+
+Memories
+--------
+
+All sixteen macros are ``fakeram_256x128`` from the platform, each behind
+``nat_sram_256x128``. The platform ships a typical view only, so every SRAM timing
+and power figure in this document is an estimate, and timing derates the macros by
+10% at the slow and fast corners. The platform's simulation model ORs a write into
+the old word. Every simulation of the project therefore names the project's own
+model of the macro, in which a write replaces the word, a read returns it in the
+next cycle, and ``rd_out`` is unknown after any cycle without a read. The RTL uses
+``rd_out`` only in the cycle after a read.
+
+Key table
+~~~~~~~~~
+
+Each way has two macros (banks), 512 slots of 128 bits in all. Slot index bit 8
+selects the bank and bits 7:0 the address, so a lookup enables one macro per way.
+Each connection takes two keys, one per direction, so 512 connections fill 1,024
+slots, half the table with four ways and two thirds of it with three.
+
+==========  ===============================
+Slot bits   Field
+==========  ===============================
+103:0       key
+104         tunnel flag
+113:105     connection index
+114         direction
+126:115     0
+127         valid
+==========  ===============================
+
+Connection table
+~~~~~~~~~~~~~~~~
+
+The table has two rows of four columns. Row *r* holds the connections whose index
+bit 8 is *r*, addressed by bits 7:0, and column *c* holds record bits 128\ *c* + 127
+to 128\ *c*. The field layout is given in the Autoharp-NAT interface, section
+Connection record.
+
+======  ===================================  ===============================  ===============================
+Column  Contents                             Written by                       Read by
+======  ===================================  ===============================  ===============================
+0       direction 0 translation and delta    INSERT, RECORD_WRITE             packets, RECORD_READ
+1       direction 1 translation and delta    INSERT, RECORD_WRITE             packets, RECORD_READ
+2       state, last-seen time, direction 0   packet write-back, seed write    tracker, RECORD_READ
+        window fields
+3       direction 1 window fields            packet write-back, seed write    tracker, RECORD_READ
+======  ===================================  ===============================  ===============================
+
+Packets never write columns 0 and 1, so an engine write there needs only an edge
+with no packet read of the row. Such an edge comes at least every second cycle.
+
+Insert engine
+-------------
+
+The engine uses only memory cycles that no packet takes. A lookup addresses the key
+macros in one cycle per packet (cycle 2), so at most every second cycle, and the
+engine's request is granted in the same cycle when it is free. Read data returns two
+cycles after the grant, one slot per way. Keys are placed by cuckoo hashing with a
+path of at most eight victims, as given in the Autoharp-NAT interface, section
+INSERT. The moves are written from the end of the path back to its start, so a key is
+always written to its new slot before its old slot is overwritten, and a lookup finds
+it at every moment.
+
+An INSERT first looks for both keys and ends with EXISTS if either is present. It then
+waits for the pin to be free, writes columns 0 and 1, sets the pin and places KEY0 and
+KEY1. When either key finds no place, KEY0 is removed if it was placed, the pin is
+dropped and the result is FULL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Wait
+     - Bound
+     - Reason
+   * - key table cycle
+     - one cycle
+     - lookups take at most every second cycle
+   * - edge for columns 0 and 1
+     - one cycle
+     - packet reads of a row take at most every second edge
+   * - edge for columns 2 and 3 (seed write, RECORD_READ)
+     - 4096 cycles, then BUSY
+     - at line rate on one row no edge is free
+   * - pending seed at INSERT
+     - 4096 cycles, then BUSY
+     - the pin is released only by a packet or a free edge
+   * - DELETE drain
+     - 24 cycles after the last table write
+     - see below
+   * - any command after a core reset
+     - until the 256-cycle clear ends
+     - the clear writes every key macro in every cycle
+
+Let the last table write of a DELETE be at edge *w*. A packet that can still find a
+key read the key table at *w* - 1 at the latest, so it arrived in *w* - 3 or earlier.
+Its write-back lands by *w* + 8, and its store entry and its beat 1 are gone after
+*w* + 11. The 24-cycle drain covers this with room to spare, so firmware can install
+the index again as soon as DELETE ends.
+
+After a core reset the key table is cleared for 256 cycles. Every key macro is
+written with zero at the same address in each cycle, and every packet whose beat 0
+arrives during the clear is forced to MISS. The record memory is not cleared. Its
+contents are never used before an INSERT has written columns 0 and 1 and pinned the
+seed.
+
+Clocks and resets
+-----------------
+
+================  =================  ==========================================================
+Clock             Period             Logic
+================  =================  ==========================================================
+``clk_core``      0.833 ns, 1.2 GHz  datapath, ``nat_ctrl``, engine, clear, reset synchronizer
+``clk_fabric``    2.0 ns, 500 MHz    ``nat_ahb_slave`` and its synchronizers
+================  =================  ==========================================================
+
+The two clocks are asynchronous. Every crossing is inside the block and is listed
+below. In the constraints each crossing keeps a maximum-delay bound and only its
+hold check is cut.
+
+==============================================  ===============  =====================================
+Signal                                          Direction        Crossing
+==============================================  ===============  =====================================
+``bus_req``                                     fabric to core   ``nat_sync``, two flops
+``bus_write``, ``bus_addr``, ``bus_wdata``      fabric to core   held stable while ``bus_req`` is high
+``bus_ack``                                     core to fabric   ``nat_sync``, two flops
+``bus_rdata``                                   core to fabric   held stable while ``bus_ack`` is high
+``core_up``                                     core to fabric   ``nat_sync``, two flops
+``rst_core_n``                                  pin to core      ``nat_reset_sync``
+==============================================  ===============  =====================================
+
+AHB handshake
+~~~~~~~~~~~~~
+
+Each AHB transfer is carried into the core by a four-phase handshake. The fabric
+side registers the address, the write flag and the write data and raises
+``bus_req``. The core samples them only while its synchronized request is high,
+performs the access in one cycle, sets ``bus_rdata`` and raises ``bus_ack``. The
+fabric then completes the transfer and lowers ``bus_req``, and the core lowers
+``bus_ack``. ``ahb_hreadyout`` is low while a transfer waits for the core. No access
+waits for a memory, because table accesses are engine commands that firmware starts
+and polls. A transfer of a size other than a word gets an ERROR response without a
+handshake.
+
+Two rules keep a transfer from being performed twice or after an ERROR. The fabric
+answers ERROR while its synchronized copy of ``core_up`` is low, and after its own
+reset it raises a new request only once it sees ``bus_ack`` low. The core, after its
+own reset, accepts a request only once it has seen ``bus_req`` low, so a request left
+over from before a core reset is never performed.
+
+Resets
+~~~~~~
+
+``rst_core_n`` is asserted asynchronously and released through ``nat_reset_sync``,
+two flops with asynchronous reset on ``clk_core``. Beside the second stage a separate
+ready flop, also reset asynchronously, drives ``core_ready`` and ``core_up``. It falls
+as soon as the pin is asserted and rises on the same edge as the synchronized reset.
+The parser cannot tell the release edge from the pin, because the synchronizer's
+delay depends on where the pin rises relative to ``clk_core``, so it takes the edge
+from ``core_ready`` instead. In ``scan_mode`` the synchronizer is bypassed and the pin
+resets the core directly.
+
+Inside the core the synchronized reset is used as a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. Both clocks must therefore run during
+reset. Only control state is reset: valid bits, state machines, counters, handshake
+flags and the egress valid, first and verdict registers. Data registers have no
+reset, and each is qualified by a valid bit that is reset. Only the synchronizer
+flops and the ready flop have an asynchronous reset.
+
+``rst_fabric_n`` is the AHB HRESETn. The fabric's reset controller releases it on a
+``clk_fabric`` edge, so it is used directly as a synchronous reset and timed like the
+other north-edge inputs.
+
+The minimum widths are 8 ns for ``rst_core_n`` and two fabric cycles for
+``rst_fabric_n``. Eight nanoseconds is four fabric periods, so the fabric's
+two-flop copy of ``core_up`` sees every core reset whatever the phase, and the core
+registers get at least nine ``clk_core`` edges in reset. Two fabric cycles (4 ns) are
+longer than the core's synchronizer takes to see a request fall (at most three core
+cycles, 2.5 ns). By the time the fabric can open a new transfer after its reset, the
+core has either performed the open one with its own address and data or seen its
+request fall.
+
+What each reset does at the ports is given in the Autoharp-NAT interface, section
+Resets.
+
+Modes
+-----
+
+================  =============  ============  ==============  ==================
+Mode              ``scan_mode``  ``scan_en``   ``clk_core``    ``clk_fabric``
+================  =============  ============  ==============  ==================
+``func``          0              0             0.833 ns        2.0 ns
+``scan_shift``    1              1             10 ns           10 ns
+================  =============  ============  ==============  ==================
+
+The SDC clock names equal the clock port names in both modes. Core and fabric flops
+are on separate chains, so shift has no crossing.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.5:1 with its long side from west to east, because the
+data flows from the parser on the west to the deparser on the east. Two rows of
+macro pairs stand flush with the north and south core edges, with the corridor
+between them. The key table takes the western half of the rows and the connection
+table the eastern half, separated by the spine. A west band holds ingress and
+hashing, and an east band holds the tracker, rewrite, egress and control.
+
+.. code-block:: text
+
+              scan            clk_core                AHB, clk_fabric
+          +---------+-------+-------+-------+-------+-------+-----------+
+          |         | way 0 | way 1 |       | col 0 | col 1 | control,  |
+          |         | pair  | pair  |       | pair  | pair  | AHB       |
+          |         +-------+-------+       +-------+-------+           |
+ hdr_in   | ingress |   corridor    | spine |   corridor    | tracker,  |  hdr_out
+          | hash    +-------+-------+       +-------+-------+ rewrite,  |
+          |         | way 2 | way 3 |       | col 2 | col 3 | egress    |
+          |         | pair  | pair  |       | pair  | pair  |           |
+          +---------+-------+-------+-------+-------+-------+-----------+
+
+Sizes
+~~~~~
+
+==================  ====================  ==============================================
+Item                Size                  Derivation
+==================  ====================  ==============================================
+macro               16.72 x 84.00 um      platform LEF, 1,404.5 um\ :sup:`2`
+pair channel        14 um                 narrowest channel whose rows get taps
+pair                47.44 um wide         2 x 16.72 + 14
+half                94.88 um wide         two pairs back to back
+spine               14 um                 narrowest strip whose rows get taps
+macro span          203.76 um wide        4 x 47.44 + 14
+macro rows          168 um high           2 x 84, flush with the north and south edges
+corridor            core height - 168     about 24.5 um at the estimate
+west band           about 40 um           input registers and hash units
+east band           core width - 243.76   about 45 um at the estimate
+==================  ====================  ==============================================
+
+Utilization is standard cells plus macros over the core area at the floorplan, and
+the target is 53%. The core area is therefore
+
+    core area = (standard-cell area + macro area) / 0.53
+
+with a macro area of 16 x 1,404.5 = 22,472 um\ :sup:`2` (14 macros and
+19,663 um\ :sup:`2` with three ways). At 1.5:1 the core height is the square root of
+the area over 1.5 and the width is 1.5 times the height.
+
+**Standard-cell area: to be filled from runs/ (first synthesis).** The planning
+estimate is 7,000 um\ :sup:`2`, which gives a core of 55,600 um\ :sup:`2`,
+289 x 193 um, a corridor of 24.5 um and an east band of 45 um. The density of the
+placeable area, recorded beside the utilization, is then about 21%.
+
+The core must also hold both macro rows and a corridor of at least 14 um, so it is
+never less than 182 um high (273 um wide). Utilization sets the outline while the
+standard cells take more than about 3,900 um\ :sup:`2`. With three ways the same
+cell estimate gives a core 183 um high and a corridor of only about 15 um. The
+corridor signals then lean on M6 over the macros.
+
+The core is snapped to the placement grid (rows of 0.27 um, sites of 0.054 um) and
+every macro to the manufacturing grid.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+A pair is the two macros that hold the same bits, which are the two banks of one
+way or the two rows of one record column. All pins of ``fakeram_256x128`` lie on
+its west edge on M4, with ``rd_out`` at the bottom and the write data, address, write enable,
+enable and clock above it. The two macros of a pair face each other across their
+14 um channel, so ``rd_out[k]`` of both sit at the same height and the 2:1 mux and
+the common address and write data stay in the channel. The north row is also
+mirrored about the x axis, so in both rows the address, enable and clock pins lie
+next to the corridor.
+
+=====  ===============  ===============
+Row    Western macro    Eastern macro
+=====  ===============  ===============
+north  R180             MX
+south  MY               R0
+=====  ===============  ===============
+
+Ways 0 and 1 stand in the north row and ways 2 and 3 in the south row. With three
+ways the south-east key position stays empty. Record columns 0 and 1 stand north and
+the tracker-owned columns 2 and 3 south, next to the tracker in the east band.
+Channels narrower than 14 um are fully blocked, because rows there get no taps.
+
+Corridor, spine and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corridor carries the header delay line, the key broadcast to the ways and the
+record bus, up to about 800 signals from west to east. At 24.5 um it offers about 500
+tracks on M4 and 380 on M6. The macros block M1 to M4 only, so M6 over the two macro
+rows adds about 2,600 further west-to-east tracks less the power straps.
+
+The spine holds the way merge, the record address drivers and the root of the
+``clk_core`` tree. The west band holds the input registers and the hash units. The
+east band holds the tracker loop next to columns 2 and 3, the rewrite unit and the
+output registers along the east edge, with the control unit and the AHB front end in
+its north part.
+
+Pins
+~~~~
+
+The header inputs and ``core_ready`` are on the west edge, and the header outputs on
+the east edge, spread in bit order. There are about 260 pins on the west edge and
+270 on the east edge, more than 0.7 um apart on average at the estimate. The AHB,
+clock, reset and scan ports, about 120, are on the north edge, with ``clk_core`` above the spine and
+``clk_fabric`` at the north-east. Pins on the west and east edges use horizontal
+layers and those on the north edge vertical ones.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M2 to M7. M8 and M9 carry only power.
+
+=====  ==========  ====================================================
+Layer  Direction   Use
+=====  ==========  ====================================================
+M1     horizontal  standard-cell rails
+M4     horizontal  macro supply pins, inside the macros
+M5     vertical    straps, crossing the rails and the macro supply pins
+M6     horizontal  straps
+M7     vertical    sparse straps joining M6 to M8
+M8     horizontal  mesh
+M9     vertical    mesh, the block's VDD and VSS pins
+=====  ==========  ====================================================
+
+M6 and M8 both run horizontally, so they never cross and no via can join them.
+Without the M7 straps nothing below M7 would reach the M9 pins. The M7 straps are
+sparse because M7 is also the top signal layer.
+
+Static IR drop is limited to 2% of the supply on each rail, 14 mV at the typical
+corner's 0.70 V. The analysis adds 4 mW to each SRAM on top of the workload's power,
+64 mW for sixteen macros, and this figure is an estimate. Each net is fed at the
+block's M9 pins. In a hierarchy the drops of the levels add, so the limit is divided
+between them. The block is signed off as one flat level, so its own grid takes the
+whole 2%.
+
+Clock tree
+----------
+
+``clk_core`` enters on the north edge above the spine. Its trunk runs down the spine
+to the corridor and spreads along the corridor to both halves and both bands. The
+SRAM clock pins are taken off the macro tree and hung on the register tree after
+clock tree synthesis, so that each macro is balanced with the flops around it. On a
+separate macro tree their arrivals spread apart, and meeting the 50 ps hold of every
+macro input then costs many more buffers.
+
+``clk_fabric`` serves only the north-east corner, where the AHB front end sits. The
+stages of the delay line are gated by ICG cells behind ``nat_clock_gate``, whose
+test enable is ``scan_en``.
+
+Scan
+----
+
+After synthesis every flop except the synchronizer flops and the ready flop is
+replaced by a scan flop (SDFH). After global placement the flops are stitched by
+location into chains 0 to 7 on ``clk_core`` and chain 8 on ``clk_fabric``. Every
+chain is on one clock, so no lockup latch is needed. No chain ends on a synchronizer
+stage. The ASAP7 scan flop has only an inverted output, so a chain can invert the
+data that it shifts. Shift runs at 100 MHz in the ``scan_shift`` mode.
+
+Spare cells
+-----------
+
+Spare cells are placed after global placement. They make up at least 2% of the
+instances, and every 25 um square of placeable core holds at least one spare scan
+flop and four spare gates. Two denser clusters, each of at least 30 gates and two
+flops, stand beside the tracker's next-state logic and beside the control register
+decode, where the A1 changes land. Spare inputs are tied through tie cells with
+wiring on M2 and above, so that A1 can reconnect them without changing any layer up
+to M1.
+
+At the estimate the placeable core is about 33,000 um\ :sup:`2`, or 53 squares, so
+the grid asks for only about 265 cells. The 2% share of about 50,000 instances is
+about 1,000, so the share sets the count and the grid sets the least spread.
+
+A1 respin
+---------
+
+A1 is a metal-only respin of A0. Every layer up to and including M1 stays identical,
+and no cell is added, moved or resized. Each change is a script on the A0 database
+that uses at most 30 spare gates. Any RTL change is a patch, the database is proved
+equivalent to the patched RTL, and A1 is signed off again with the same limits. An
+XOR of A1's base layers against A0 must be clean.
+
+SYN in TIME_WAIT
+~~~~~~~~~~~~~~~~
+
+A SYN on a connection in TIME_WAIT reopens it instead of being dropped. In the state
+table of direction 0 the entry for SYN in TIME_WAIT changes from IV to RO. A0 already
+performs RO for SYN in CLOSE. The state becomes SYN_SENT and the fields of both
+directions are cleared before the window step, so the windows are learned again as
+for a connection installed mid-stream. The change only widens the decode that
+selects RO from CLOSE to CLOSE or TIME_WAIT. It lands in the tracker loop, which is
+why the loop keeps its slack margin and a spare cluster stands beside the
+next-state logic. This change waits on the customer's security review.
+
+Liberal window mode
+~~~~~~~~~~~~~~~~~~~
+
+CTRL bit 2 selects liberal window mode. A packet that fails the window checks is then
+handled as if it had passed them, so it is rewritten and forwarded, and it is still
+counted in DROP_WINDOW_CNT. The bit is a spare scan flop beside the control register
+decode, with gates for its write, its synchronous reset to 0 and its read-back. The
+verdict is gated in the tracker. The new flop is connected to the nearest
+``clk_core`` leaf and joins an existing core scan chain. In A0 the bit reads 0.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the parts of the design
+whose order of events is hard to test. ``nat_pipeline.m`` follows the record
+schedule cycle by cycle with its write buffer, result store, pin, DELETE drain and
+engine record reads. ``nat_handshake.m`` checks the AHB handshake across both resets
+and INSERT and DELETE against lookups of the same key. Their findings, the choices
+made in writing them and what each leaves out are given in the protocol models
+document, and each counterexample has a bench run.
