@@ -1,0 +1,76 @@
+# Autoharp-NAT functional mode
+
+# Clocks
+create_clock -name clk_core -period 833 [get_ports clk_core]
+create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 60 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls in functional mode
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+# The SRAM has a typical view only, so it gets 10% in place of 5%.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set fabric_clock [at_mean_arrival clk_fabric]
+
+# Header link, west and east edges
+set_input_delay {*}$core_clock -max 375 [get_ports hdr_in_*]
+set_input_delay {*}$core_clock -min 0 [get_ports hdr_in_*]
+set_output_delay {*}$core_clock -max 333 [get_ports {hdr_out_* core_ready}]
+set_output_delay {*}$core_clock -min 0 [get_ports {hdr_out_* core_ready}]
+
+# AHB-Lite and fabric reset, north edge
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
+set fabric_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$fabric_clock -max 1000 $fabric_inputs
+set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
+set_output_delay {*}$fabric_clock -max 1000 $fabric_outputs
+set_output_delay {*}$fabric_clock -min 0 $fabric_outputs
+
+# Core reset
+# rst_core_n is asserted without a clock and released through the two-stage
+# synchronizer in nat_reset_sync. Bound its wire to one core period, so that
+# the synchronizer flops and the ready flop see it in the same cycle.
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_core_n]
+# Drop removal and hold on rst_core_n, since the synchronizer absorbs a
+# release close to a clock edge.
+set_false_path -hold -from [get_ports rst_core_n]
+
+# Crossings from core to fabric
+# bus_ack and core_up enter nat_sync in the fabric, and bus_rdata is held
+# while bus_ack is high. Bound each wire to one core period, so the data has
+# settled before the synchronized ack is seen.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# Drop hold across the crossing, since the clocks have no fixed phase.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# Crossings from fabric to core
+# bus_req enters nat_sync in the core, and bus_write, bus_addr and bus_wdata
+# are held while bus_req is high. The same bound keeps them settled before
+# the synchronized request is seen.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# Drop hold across the crossing, since the clocks have no fixed phase.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# Scan ports
+# With scan_en held at 0 no flop captures its SI, so scan_in feeds no
+# functional path. The scan_shift constraints time it.
+set_false_path -from [get_ports scan_in*]
+# scan_out carries chain data that only the shift mode reads.
+set_false_path -to [get_ports scan_out*]

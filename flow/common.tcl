@@ -1,0 +1,42 @@
+# Autoharp-NAT platform views and corners
+
+source flow/config.tcl
+
+# Read Liberty for each corner
+# The standard cells come first, so that the session keeps their ps and fF.
+# The macro has a typical view only, which the constraints derate by 10%.
+# OpenSTA warns that this library already exists when the second corner
+# reads it, and both corners then use the one view.
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt $vt_flavours {
+        foreach template $liberty_templates {
+            read_liberty -corner $corner [string map [list <vt> $vt <corner> $corner] $template]
+        }
+    }
+    read_liberty -corner $corner $macro_lib
+}
+
+# Read the technology, cell and macro LEFs
+# A stage that continues from a database reads it after this file, which
+# replaces these views with the same ones stored in the database.
+read_lef $tech_lef
+foreach vt $vt_flavours {
+    read_lef [string map [list <vt> $vt] $cell_lef_template]
+}
+read_lef $macro_lef
+
+# Set parasitics and usable cells once the design is linked
+# Call this after link_design or read_db, because OpenSTA refuses both
+# settings before a link and read_db drops the layer values. M8 and M9 get
+# the resistance of the extraction rules, since the platform leaves them at
+# zero and the drop analysis stops on that.
+proc apply_platform_settings {} {
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance} $::upper_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_dont_use $::pnr_dont_use
+    unset_dont_use $::pnr_dont_use_exceptions
+}
