@@ -4,6 +4,7 @@ DESIGN := autoharp_nat
 BUILD_DIR := build/$(DESIGN)
 NUM_WAYS ?= 4
 THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export BUILD_DIR NUM_WAYS THREADS PLATFORM_DIR
@@ -18,9 +19,10 @@ RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.tcl flow/config.tcl
 SDC := $(SDC_FILE) $(SCAN_SDC_FILE)
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
+CI_FUNCTION ?= lock,design,bench,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place check model clean FORCE
+.PHONY: synth floorplan pdn place check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -59,9 +61,38 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
 
-# Continuous integration after the quick sign-off groups
-check: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	scripts/check_floorplan.sh
+
+# Show that the floorplan check fails on a turned macro and a moved pin
+check-floorplan-fault: place
+	scripts/check_floorplan.sh --fault
+
+# Constraints and taps on the placed database
+check-early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb --out build/signoff_early
+
+check: check-early check-floorplan check-floorplan-fault
+
+# Function groups of the sign-off that need only the sources
+check-function:
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff_function
+
+# Layout picture of the placed block
+image: place
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/4_place.def doc/images/autoharp_nat_place.png
+
+# Continuous integration: every step runs, and the summary counts the failures
+ci:
+	@passed=0; failed=0; \
+	for step in check-function check-early check-floorplan check-floorplan-fault; do \
+	  echo "ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Protocol models, outside CI
 model:

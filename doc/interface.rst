@@ -64,6 +64,12 @@ A packet whose beat 0 is on ``hdr_in`` in cycle *t* leaves with beat 0 on
 cycles for every packet, whatever its verdict, so packets leave in arrival order
 and with their arrival spacing.
 
+Between beats, while ``hdr_out_valid`` is low, ``hdr_out_data``,
+``hdr_out_verdict`` and ``hdr_out_conn`` keep the values of the last beat sent.
+``hdr_out_valid``, ``hdr_out_first`` and ``hdr_out_verdict`` are 0 in reset and stay
+0 until the first beat leaves. ``hdr_out_data`` and ``hdr_out_conn`` are undefined
+until then.
+
 Beat 0
 ~~~~~~
 
