@@ -22,9 +22,10 @@ module nat_ahb_slave (
   input  logic        core_up
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    WAIT_CORE,
+    REQUEST,
+    ACKNOWLEDGE,
     ERROR_FIRST,
     ERROR_LAST
   } state_t;
@@ -39,56 +40,44 @@ module nat_ahb_slave (
   logic        bus_write_q;
   logic [11:2] bus_addr_q;
   logic [31:0] bus_wdata_q;
-  logic [1:0]  quiet_count_q;
   logic        ack_sync;
   logic        core_up_sync;
   logic        address_phase;
-  logic        settled;
   logic        raise_request;
   logic        complete;
-  logic        core_lost;
 
   // Synchronize the core handshake
   nat_sync #(
     .WIDTH(1)
   ) u_ack_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (bus_ack),
-    .q    (ack_sync)
+    .clk(clk),
+    .d  (bus_ack),
+    .q  (ack_sync)
   );
 
   nat_sync #(
     .WIDTH(1)
   ) u_core_up_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (core_up),
-    .q    (core_up_sync)
+    .clk(clk),
+    .d  (core_up),
+    .q  (core_up_sync)
   );
-
-  // The fabric reset can drop req before the core answers, and an ack raised for
-  // that request may still be in the synchronizer. Wait for three quiet cycles
-  // after reset before the first req, so a late ack is never taken for the next one.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quiet_count_q <= 2'd0;
-    end else if (!settled) begin
-      if (ack_sync) begin
-        quiet_count_q <= 2'd0;
-      end else begin
-        quiet_count_q <= quiet_count_q + 2'd1;
-      end
-    end
-  end
-
-  assign settled = quiet_count_q == 2'd3;
 
   // Decode transfer events
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && hreadyout_q;
-  assign raise_request = state_q == WAIT_CORE && !req_q && settled && core_up_sync && !ack_sync;
-  assign complete      = state_q == WAIT_CORE && req_q && ack_sync;
-  assign core_lost     = state_q == WAIT_CORE && (req_q || settled) && !core_up_sync;
+  assign raise_request = rst_n && state_q == REQUEST && core_up_sync && !req_q && !ack_sync;
+  assign complete      = state_q == ACKNOWLEDGE && ack_sync;
+
+  // Keep req through a fabric reset until the core has answered it, because an
+  // ack still on its way would otherwise be taken for the next transfer. req
+  // drops at once while the core is seen down, which also clears it at power-up.
+  always_ff @(posedge clk) begin
+    if (!core_up_sync || ack_sync) begin
+      req_q <= 1'b0;
+    end else if (raise_request) begin
+      req_q <= 1'b1;
+    end
+  end
 
   // Run the transfer
   always_ff @(posedge clk) begin
@@ -96,7 +85,6 @@ module nat_ahb_slave (
       state_q     <= IDLE;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
-      req_q       <= 1'b0;
     end else begin
       case (state_q)
         IDLE,
@@ -106,7 +94,7 @@ module nat_ahb_slave (
           if (address_phase) begin
             hreadyout_q <= 1'b0;
             if (ahb_hsize == 3'b010) begin
-              state_q <= WAIT_CORE;
+              state_q <= REQUEST;
             end else begin
               hresp_q <= 1'b1;
               state_q <= ERROR_FIRST;
@@ -114,17 +102,23 @@ module nat_ahb_slave (
           end
         end
 
-        WAIT_CORE: begin
-          if (complete) begin
-            req_q       <= 1'b0;
-            hreadyout_q <= 1'b1;
-            state_q     <= IDLE;
-          end else if (core_lost) begin
-            req_q   <= 1'b0;
+        // Wait for req and ack low, then raise req for this transfer
+        REQUEST: begin
+          if (!core_up_sync) begin
             hresp_q <= 1'b1;
             state_q <= ERROR_FIRST;
           end else if (raise_request) begin
-            req_q <= 1'b1;
+            state_q <= ACKNOWLEDGE;
+          end
+        end
+
+        ACKNOWLEDGE: begin
+          if (complete) begin
+            hreadyout_q <= 1'b1;
+            state_q     <= IDLE;
+          end else if (!core_up_sync) begin
+            hresp_q <= 1'b1;
+            state_q <= ERROR_FIRST;
           end
         end
 

@@ -54,7 +54,6 @@ module nat_ctrl #(
   localparam logic [9:0] DROP_STATE_WORD  = 10'd33;
 
   logic        req_sync;
-  logic [1:0]  req_primed_q;
   logic        req_seen_low_q;
   logic        ack_q;
   logic [31:0] rdata_q;
@@ -101,23 +100,20 @@ module nat_ctrl #(
   nat_sync #(
     .WIDTH(1)
   ) u_req_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (bus_req),
-    .q    (req_sync)
+    .clk(clk),
+    .d  (bus_req),
+    .q  (req_sync)
   );
 
-  // The synchronizer shows its reset value for two cycles after release. Take
-  // req low as seen only after that, so a request held across a core reset is
-  // never performed.
+  // The synchronizer is not cleared by the core reset, so req counts as seen
+  // low only after a real low from the fabric. A request held across a core
+  // reset is never performed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_primed_q   <= 2'b00;
       req_seen_low_q <= 1'b0;
       ack_q          <= 1'b0;
     end else begin
-      req_primed_q <= {req_primed_q[0], 1'b1};
-      if (req_primed_q[1] && !req_sync) begin
+      if (!req_sync) begin
         req_seen_low_q <= 1'b1;
       end
       if (access) begin

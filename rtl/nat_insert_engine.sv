@@ -437,9 +437,8 @@ module nat_insert_engine #(
             entry_q      <= key_slot(key1, 1'b1);
             state_q      <= LOOKUP_HASH;
           end else begin
-            missing_q  <= 1'b1;
-            pin_drop_q <= 1'b1;
-            state_q    <= DRAIN;
+            missing_q <= 1'b1;
+            state_q   <= DRAIN;
           end
         end
 
@@ -451,15 +450,17 @@ module nat_insert_engine #(
               entry_q      <= key_slot(key1, 1'b1);
               state_q      <= LOOKUP_HASH;
             end else begin
-              pin_drop_q <= 1'b1;
-              state_q    <= DRAIN;
+              state_q <= DRAIN;
             end
           end
         end
 
-        // End once no packet can still use the connection
+        // End once no packet can still use the connection. The pin is dropped
+        // only here, because a packet that found a key just before it was
+        // cleared reaches the tracker up to six cycles later and needs the seed.
         DRAIN: begin
           if (since_write_q >= DRAIN_LAST) begin
+            pin_drop_q <= 1'b1;
             if (opcode_q == OP_INSERT) begin
               result_q <= RESULT_FULL;
             end else if (missing_q) begin
