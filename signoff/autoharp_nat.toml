@@ -40,3 +40,9 @@ reason = "four-phase request and acknowledge between clk_fabric and clk_core, ea
 scheme = "qualified"
 from = ["u_ahb_slave.*", "u_ctrl.*"]
 reason = "address, write data and read data are held stable while the handshake is open"
+
+# core_ready shows the parser the core's reset release, so it takes the header link's output budget
+[[timing.port]]
+name = "core_ready"
+modes = ["func"]
+output_ns = [0.0, 0.333]

@@ -1,0 +1,14 @@
+Autoharp-NAT runs
+=================
+
+Every run that decided something is listed here, failed ones too. Timing is at
+the SS corner in the ``func`` mode, with the constraints' 5% derates and 25 ps
+setup uncertainty. Until the clock tree exists, clocks are ideal. Area is
+standard cells without taps and macros.
+
+=====  =======  =============  =========  ========  ==========  ========  ===  ==========  =========================================
+Run    Commit   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
+=====  =======  =============  =========  ========  ==========  ========  ===  ==========  =========================================
+r01    fc8d4f3  synthesis      n/a        n/a       n/a         n/a       n/a  6,183       :doc:`r01_first_synthesis`
+r02    fc8d4f3  placement      -0.3       -0.3      not run     0         n/a  6,430       :doc:`r02_first_placement`
+=====  =======  =============  =========  ========  ==========  ========  ===  ==========  =========================================
