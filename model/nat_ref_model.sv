@@ -398,6 +398,12 @@ package nat_ref_model_pkg;
     window_t open_command;
     int      moves;
 
+    // placement statistics
+    int      longest_path;
+    int      last_path;
+    int      limit_fails;
+    int      revisit_fails;
+
     function new();
       foreach (record[i]) begin
         record[i] = '0;
@@ -472,6 +478,8 @@ package nat_ref_model_pkg;
       int path_way [$], path_slot [$];
       int excluded = -1;
 
+      last_path = 0;
+
       forever begin
         int victim_way, victim_slot;
 
@@ -483,14 +491,24 @@ package nat_ref_model_pkg;
             for (int k = path_way.size() - 1; k >= 0; k--)
               table_entry[path_way[k]][path_slot[k]] = carried[k];
             moves += path_way.size();
+            last_path = path_way.size();
+            if (last_path > longest_path) longest_path = last_path;
             return 1'b1;
           end
         end
 
-        if (path_way.size() == MAX_VICTIMS) return 1'b0;
+        if (path_way.size() == MAX_VICTIMS) begin
+          limit_fails++;
+          return 1'b0;
+        end
         victim_way = (path_way.size() == 0) ? 0 : (excluded + 1) % NUM_WAYS;
         victim_slot = slot_hash(victim_way, current.tunnel, current.key);
-        foreach (path_way[k]) if (path_way[k] == victim_way && path_slot[k] == victim_slot) return 1'b0;
+        foreach (path_way[k]) begin
+          if (path_way[k] == victim_way && path_slot[k] == victim_slot) begin
+            revisit_fails++;
+            return 1'b0;
+          end
+        end
 
         path_way.push_back(victim_way);
         path_slot.push_back(victim_slot);
@@ -498,6 +516,29 @@ package nat_ref_model_pkg;
         current = table_entry[victim_way][victim_slot];
         excluded = victim_way;
       end
+    endfunction
+
+    // Victims that an INSERT of both keys would move, with the table left as it was;
+    // -1 when a key finds no place
+    function int trial_insert(input bit tunnel [2], input bit [103:0] key [2]);
+      entry_t saved [NUM_WAYS][512] = table_entry;
+      int saved_stats [5] = '{moves, longest_path, last_path, limit_fails, revisit_fails};
+      int longest = 0;
+      for (int k = 0; k < 2; k++) begin
+        entry_t e = '{valid: 1'b1, tunnel: tunnel[k], key: key[k], conn: 9'd0, dir: 1'(k)};
+        if (!place(e)) begin
+          longest = -1;
+          break;
+        end
+        if (last_path > longest) longest = last_path;
+      end
+      table_entry = saved;
+      moves = saved_stats[0];
+      longest_path = saved_stats[1];
+      last_path = saved_stats[2];
+      limit_fails = saved_stats[3];
+      revisit_fails = saved_stats[4];
+      return longest;
     endfunction
 
     function int occupancy();

@@ -31,6 +31,13 @@ module autoharp_nat_tb;
     forever #1.0 bus.clk_fabric = ~bus.clk_fabric;
   end
 
+  // Copy core_ready into the interface in a process of its own. In scan mode the pin
+  // follows rst_core_n through logic alone, and Verilator does not settle that path
+  // from one interface signal to another. The clock edge refreshes it at start-up.
+  wire core_ready_pin;
+
+  always @(core_ready_pin or posedge bus.clk_core) bus.core_ready <= core_ready_pin;
+
   // Design
 
   autoharp_nat dut (
@@ -38,7 +45,7 @@ module autoharp_nat_tb;
     .clk_fabric(bus.clk_fabric),
     .rst_core_n(bus.rst_core_n),
     .rst_fabric_n(bus.rst_fabric_n),
-    .core_ready(bus.core_ready),
+    .core_ready(core_ready_pin),
     .hdr_in_valid(bus.hdr_in_valid),
     .hdr_in_first(bus.hdr_in_first),
     .hdr_in_data(bus.hdr_in_data),
@@ -86,7 +93,7 @@ module autoharp_nat_tb;
 
   // Watchdog and error limit
   initial begin
-    real limit_us = 120.0;
+    real limit_us = 400.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     fork
       begin
@@ -214,16 +221,53 @@ module autoharp_nat_tb;
     end
   endfunction
 
+  // Egress hold between beats
+  bit         beat_left = 1'b0;
+  bit [255:0] last_data;
+  bit [1:0]   last_verdict;
+  bit [8:0]   last_conn;
+
+  function automatic void check_idle_outputs();
+    if (bus.hdr_out_valid === 1'b1) begin
+      beat_left = 1'b1;
+      last_data = bus.hdr_out_data;
+      last_verdict = bus.hdr_out_verdict;
+      last_conn = bus.hdr_out_conn;
+    end else if (!beat_left) begin
+      if (bus.hdr_out_verdict !== 2'd0 || bus.hdr_out_first !== 1'b0)
+        fail($sformatf("hdr_out_verdict %b and hdr_out_first %b before the first beat after reset",
+                       bus.hdr_out_verdict, bus.hdr_out_first));
+    end else if (bus.hdr_out_data !== last_data || bus.hdr_out_verdict !== last_verdict ||
+                 bus.hdr_out_conn !== last_conn) begin
+      fail($sformatf("header outputs changed between beats: verdict %0d conn %0d data %h, last beat verdict %0d conn %0d data %h",
+                     bus.hdr_out_verdict, bus.hdr_out_conn, bus.hdr_out_data, last_verdict, last_conn, last_data));
+      last_data = bus.hdr_out_data;
+      last_verdict = bus.hdr_out_verdict;
+      last_conn = bus.hdr_out_conn;
+    end
+  endfunction
+
   always @(negedge bus.clk_core) begin
     if (!bus.armed) begin
     end else if (!bus.rst_core_n) begin
-      if (edges_in_reset > 0 && bus.hdr_out_valid !== 1'b0) fail("hdr_out_valid high in core reset");
+      if (edges_in_reset > 0) begin
+        if (bus.hdr_out_valid !== 1'b0) fail("hdr_out_valid high in core reset");
+        if (bus.hdr_out_first !== 1'b0) fail("hdr_out_first high in core reset");
+        if (bus.hdr_out_verdict !== 2'd0) fail($sformatf("hdr_out_verdict is %b in core reset", bus.hdr_out_verdict));
+        beat_left = 1'b0;
+      end
       if (bus.core_ready !== 1'b0) fail("core_ready high in core reset");
       in_flight.delete();
       beat1_due = 1'b0;
     end else begin
-      if (edges_since_rise >= 2 && bus.core_ready !== 1'b1) fail("core_ready low two edges after the reset pin rose");
-      if (edges_since_rise == 0 && bus.core_ready !== 1'b0) fail("core_ready high before a clk_core edge");
+      // In scan mode the synchronizer is bypassed, so core_ready follows the pin at once
+      if (bus.scan_mode === 1'b1) begin
+        if (bus.core_ready !== 1'b1) fail("core_ready low in scan mode with the reset pin high");
+      end else begin
+        if (edges_since_rise >= 2 && bus.core_ready !== 1'b1) fail("core_ready low two edges after the reset pin rose");
+        if (edges_since_rise == 0 && bus.core_ready !== 1'b0) fail("core_ready high before a clk_core edge");
+      end
+      check_idle_outputs();
       if (bus.core_ready === 1'b1 && !bus.ready_seen) begin
         bus.ready_seen = 1'b1;
         bus.release_cycle = bus.cycle;

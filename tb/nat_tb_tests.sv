@@ -113,6 +113,10 @@ class nat_tests;
     do begin
       reg_read(REG_CMD_STATUS, status);
       if (status[31:8] != 0 || status[3:1] != 0) fail($sformatf("CMD_STATUS reserved bits set: %h", status));
+      // a running command has no result yet, so the field keeps the one before
+      if (status[0] === 1'b1 && status[7:4] !== model.last_result)
+        fail($sformatf("CMD_STATUS reads result %0d while busy, the last command ended %0d", status[7:4],
+                       model.last_result));
       polls++;
       if (polls > 4000) begin
         fail("engine command never ends");
@@ -480,12 +484,90 @@ class nat_tests;
     record_read(waiting.index, result);
   endtask
 
+  // Sends one ACK with the acknowledgement given in the receiver's own numbering
+  task send_ack(nat_conn c, bit dir, bit [31:0] seq, bit [31:0] ack_original, int wanted);
+    send_tcp(c, dir, seq, ack_original + c.delta[!dir], c.window[dir], TCP_ACK, 16'd0, 2, wanted);
+  endtask
+
+  // Checks I to IV exactly on and one past each limit, with windows scaled up to 2^30.
+  // The starting sequence numbers are set so that the check IV limit takes the given
+  // pattern, which puts both values of every bit into the comparison.
+  task window_wide();
+    bit [31:0] patterns [6] = '{32'hAAAA_AAAB, 32'h5555_5556, 32'h0000_0000, 32'h8000_0000, 32'h7FFF_FFFF,
+                                $urandom};
+    bit [3:0] scales [6][2] = '{'{4'd14, 4'd14}, '{4'd12, 4'd9}, '{4'd0, 4'd0}, '{4'd7, 4'd14}, '{4'd14, 4'd3},
+                                '{4'd1, 4'd0}};
+    bit [3:0] result;
+
+    for (int k = 0; k < 6; k++) begin
+      nat_conn c = new_conn(8'd6);
+      tracker_t t;
+      bit [31:0] max_win [2], max_ack [2], limit;
+
+      c.delta[0] = $urandom;
+      c.delta[1] = $urandom;
+      c.window[0] = 16'hFFFF - 16'($urandom_range(255));
+      c.window[1] = 16'hFFFF - 16'($urandom_range(255));
+      c.shift[1] = scales[k][1];
+
+      // Pick both starting sequence numbers from the limit they lead to
+      max_win[0] = {16'd0, c.window[0]} << scales[k][0];
+      if (max_win[0] < 32'd64240) max_win[0] = 32'd64240;
+      max_win[1] = {16'd0, c.window[1]} << scales[k][1];
+      for (int d = 0; d < 2; d++) max_ack[d] = (max_win[d] > 32'd66000) ? max_win[d] : 32'd66000;
+      c.next_seq[1] = patterns[k] + max_ack[0] - 1;
+      c.next_seq[0] = ~patterns[k] + max_ack[1] - 1;
+      c.acked = c.next_seq;
+
+      install(c, c.seed_syn(16'd64240, 1'b1, scales[k][0]));
+      repeat (3) send_flow(c, 2, int'(FORWARD));
+      drain();
+
+      for (int s = 0; s < 2; s++) begin
+        bit r = !s;
+
+        // checks III and IV
+        t = unpack_tracker(model.record[c.index]);
+        limit = t.seq_end[r] - ((t.max_win[s] > 32'd66000) ? t.max_win[s] : 32'd66000);
+        if (s == 0 && limit != patterns[k]) fail($sformatf("check IV limit %h, the test aimed at %h", limit, patterns[k]));
+        send_ack(c, s, t.seq_end[s], limit - 1, int'(DROP_WINDOW));
+        send_ack(c, s, t.seq_end[s], limit, int'(FORWARD));
+        send_ack(c, s, t.seq_end[s], t.seq_end[r] + 1, int'(DROP_WINDOW));
+        send_ack(c, s, t.seq_end[s], t.seq_end[r], int'(FORWARD));
+        drain();
+
+        // check II
+        t = unpack_tracker(model.record[c.index]);
+        limit = t.seq_end[s] - t.max_win[r];
+        send_ack(c, s, limit - 1, t.seq_end[r], int'(DROP_WINDOW));
+        send_ack(c, s, limit, t.seq_end[r], int'(FORWARD));
+        drain();
+
+        // check I, which moves the sender's end up to its maximum
+        t = unpack_tracker(model.record[c.index]);
+        send_ack(c, s, t.max_end[s] + 1, t.seq_end[r], int'(DROP_WINDOW));
+        send_ack(c, s, t.max_end[s], t.seq_end[r], int'(FORWARD));
+        drain();
+
+        // values half the sequence space away, judged by the model alone
+        t = unpack_tracker(model.record[c.index]);
+        send_ack(c, s, t.max_end[s] - 32'h8000_0000, t.seq_end[r], -1);
+        send_ack(c, s, t.max_end[s] - 32'h7FFF_FFFF, t.seq_end[r], -1);
+        send_ack(c, s, t.seq_end[s], t.seq_end[r] - 32'h8000_0000, -1);
+        send_ack(c, s, t.seq_end[s], t.seq_end[r] + 32'h7FFF_FFFF, -1);
+        drain();
+      end
+      record_read(c.index, result);
+    end
+  endtask
+
   task test_tracker();
     nat_conn other;
     state_sweep();
     $display("tracker: state sweep done at cycle %0d", bus.cycle);
     window_checks();
     window_limits();
+    window_wide();
     $display("tracker: window checks done");
     scaled_bulk(1'b1);
     scaled_bulk(1'b0);
@@ -687,12 +769,31 @@ class nat_tests;
     drain();
     record_read(z.index, result);
 
-    // unknown opcodes
+    // unknown opcodes, each after a command that ended OK
     foreach (bad_codes[i]) begin
+      engine_command(OP_RECORD_READ, result);
+      reg_check(REG_CMD_STATUS);
       engine_command(bad_codes[i], result);
       reg_check(REG_CMD);
       reg_check(REG_CMD_STATUS);
     end
+
+    // commands back to back, with no register write between them
+    begin
+      bit [2:0] sequence_ops [10] = '{OP_RECORD_READ, OP_RECORD_READ, OP_RECORD_WRITE, 3'd7, OP_RECORD_WRITE,
+                                      OP_RECORD_READ, OP_INSERT, OP_INSERT, 3'd0, OP_RECORD_READ};
+      load_keys(z);
+      foreach (sequence_ops[i]) engine_command(sequence_ops[i], result);
+      remove(z);
+      engine_command(OP_DELETE, result);
+      engine_command(OP_INSERT, result);
+      engine_command(OP_RECORD_READ, result);
+      engine_command(OP_INSERT, result);
+      repeat (6) send_flow(z, 2, int'(FORWARD));
+      drain();
+      engine_command(OP_RECORD_READ, result);
+    end
+    $display("engine: unknown opcodes and back-to-back commands done");
 
     // highest and lowest indices
     begin
@@ -763,6 +864,72 @@ class nat_tests;
     return c;
   endfunction
 
+  // Key bits 71:0 that move a key to chosen slots in every way. The hash is linear
+  // over GF(2), so the elimination of its 36 equations is done once and kept as the
+  // row operations. Every way shares the key's parity, and ways 0 and 3 share two more
+  // bits, so about one target set in 32 has a solution and the caller draws again.
+  bit [107:0] solver_rows [36];
+  int         solver_pivot [36];
+  int         solver_rank = -1;
+
+  function void solver_setup();
+    bit [107:0] row;
+    for (int w = 0; w < NUM_WAYS; w++)
+      for (int b = 0; b < 9; b++) begin
+        row = '0;
+        for (int j = 0; j < 8; j++) row[9 * j + (b - (w * j + w) % 9 + 9) % 9] = 1'b1;
+        row[72 + 9 * w + b] = 1'b1;
+        solver_rows[9 * w + b] = row;
+      end
+    solver_rank = 0;
+    for (int col = 0; col < 72 && solver_rank < 36; col++) begin
+      int found = -1;
+      for (int r = solver_rank; r < 36; r++) if (solver_rows[r][col]) begin
+        found = r;
+        break;
+      end
+      if (found < 0) continue;
+      row = solver_rows[found];
+      solver_rows[found] = solver_rows[solver_rank];
+      solver_rows[solver_rank] = row;
+      foreach (solver_rows[r]) if (r != solver_rank && solver_rows[r][col]) solver_rows[r] ^= row;
+      solver_pivot[solver_rank] = col;
+      solver_rank++;
+    end
+  endfunction
+
+  function bit key_for_slots(inout bit [103:0] key, input bit tunnel, input int target [NUM_WAYS]);
+    bit [35:0] error;
+    if (solver_rank < 0) solver_setup();
+    for (int w = 0; w < NUM_WAYS; w++) error[9 * w +: 9] = slot_hash(w, tunnel, key) ^ 9'(target[w]);
+    for (int r = solver_rank; r < 36; r++) if (^(solver_rows[r][107:72] & error)) return 1'b0;
+    for (int r = 0; r < solver_rank; r++) key[solver_pivot[r]] ^= ^(solver_rows[r][107:72] & error);
+    for (int w = 0; w < NUM_WAYS; w++)
+      if (slot_hash(w, tunnel, key) != 9'(target[w])) fail("key solver missed its target");
+    return 1'b1;
+  endfunction
+
+  // A UDP connection whose two keys both fall in a small block of slots
+  function nat_conn crowded_conn(int base [NUM_WAYS], int spread, bit [8:0] index);
+    nat_conn c = new(index, 8'd17);
+    for (int d = 0; d < 2; d++) begin
+      bit [103:0] key;
+      int target [NUM_WAYS];
+      int tries = 0;
+      do begin
+        key = c.key(d);
+        key[71:0] = {$urandom, $urandom, $urandom};
+        foreach (target[w]) target[w] = base[w] ^ $urandom_range(spread - 1);
+        tries++;
+      end while (!key_for_slots(key, c.tunnel, target) && tries < 1000);
+      if (tries >= 1000) fail("no key found for a crowded slot block");
+      c.addr[d][0] = key[31:0];
+      c.addr[d][1] = key[63:32];
+      c.port[d][0] = key[79:64];
+    end
+    return c;
+  endfunction
+
   // A victim that moves while its own packets run, and a KEY1 failure after a move for KEY0
   task eviction_chain();
     nat_conn base = new_conn(8'd6);
@@ -827,6 +994,87 @@ class nat_tests;
     drain();
   endtask
 
+  // Sends one packet in each direction of a connection
+  task probe(nat_conn c, int wanted);
+    for (int d = 0; d < 2; d++) send(make_beat0(c, d), {8{$urandom}}, 2, wanted);
+  endtask
+
+  // Fills a block of spread slots in every way, so that INSERTs run long eviction
+  // chains, revisits and the victim limit. With traffic, the installed connections
+  // run while the engine moves their keys and competes for the key table.
+  // When chasing, each INSERT is the candidate that the model shows moving the most
+  // victims, which reaches the 8-victim limit on a nearly full block.
+  task crowded_block(int spread, int count, bit traffic, bit chase = 1'b0);
+    int base [NUM_WAYS];
+    nat_conn members [$];
+    nat_conn outside [$];
+    int moved = model.moves;
+    int full = 0;
+    int longest_chains = 0;
+
+    // Take the block from a real key, because the slots of one key share their parity
+    begin
+      bit [103:0] seed_key = {$urandom, $urandom, $urandom, $urandom};
+      foreach (base[w]) base[w] = slot_hash(w, 1'b0, seed_key);
+    end
+    for (int n = 0; n < count; n++) begin
+      bit [8:0] index = free_index();
+      nat_conn c = crowded_conn(base, spread, index);
+      bit done = 1'b0;
+
+      // Pick the candidate with the longest chain
+      if (chase) begin
+        int best = -2;
+        for (int i = 0; i < 24; i++) begin
+          nat_conn candidate = (i == 0) ? c : crowded_conn(base, spread, index);
+          bit tunnels [2] = '{candidate.tunnel, candidate.tunnel};
+          bit [103:0] keys [2] = '{candidate.key(0), candidate.key(1)};
+          int path = model.trial_insert(tunnels, keys);
+          if (path > best) begin
+            best = path;
+            c = candidate;
+          end
+        end
+        if (best == MAX_VICTIMS) longest_chains++;
+      end
+
+      // Install, with the members running at line rate when asked
+      fork
+        begin
+          install(c, c.seed_midstream(), -1);
+          done = 1'b1;
+        end
+        if (traffic && members.size() > 0)
+          while (!done) send_flow(members[$urandom_range(members.size() - 1)], 2 + $urandom_range(1), int'(FORWARD));
+      join
+      if (model.last_result == RES_OK) members.push_back(c);
+      else begin
+        outside.push_back(c);
+        full++;
+      end
+
+      // Every key must still be found after the moves
+      if (n % 4 == 3 || n == count - 1) begin
+        foreach (members[i]) probe(members[i], int'(FORWARD));
+        foreach (outside[i]) probe(outside[i], int'(MISS));
+      end else begin
+        probe(c, (model.last_result == RES_OK) ? int'(FORWARD) : int'(MISS));
+      end
+      drain();
+
+      // Open a hole now and then so later INSERTs find a place at the end of a chain
+      if (n % 4 == 3 && members.size() > 2) begin
+        int pick = $urandom_range(members.size() - 1);
+        remove(members[pick]);
+        outside.push_back(members[pick]);
+        members.delete(pick);
+      end
+    end
+    $display("cuckoo: block of %0d slots per way, %0d installed, %0d FULL, %0d keys moved, %0d chains of %0d victims, longest path %0d, %0d limit and %0d revisit failures",
+             spread, members.size(), full, model.moves - moved, longest_chains, MAX_VICTIMS,
+             model.longest_path, model.limit_fails, model.revisit_fails);
+  endtask
+
   task test_cuckoo();
     nat_conn base = new_conn(8'd6);
     nat_conn family [$];
@@ -856,6 +1104,8 @@ class nat_tests;
     end
     $display("cuckoo: FULL cases done, %0d keys in the model table", model.occupancy());
     eviction_chain();
+    crowded_block(8, 24, 1'b0);
+    crowded_block(32, 110, 1'b1, 1'b1);
 
     // a dense region where placement needs eviction chains
     for (int i = 0; i < 72; i++) begin
@@ -1033,6 +1283,56 @@ class nat_tests;
     end
   endtask
 
+  // Core resets in scan mode, where the pin resets the core with no synchronizer
+  task scan_mode_reset(nat_conn flows [$]);
+    bit [31:0] data;
+
+    // Enter scan mode with scan_en low and registers away from their reset values
+    core_step(4);
+    bus.scan_mode = 1'b1;
+    core_step(4);
+    reg_write(REG_TIME_DIV, 32'd4321);
+    reg_write(REG_KEY0_SRC, 32'h0BAD_F00D);
+
+    // a quiet reset after a MISS, so the verdict output has to return to 0
+    send_miss();
+    drain();
+    bus.rst_core_n = 1'b0;
+    bus.ready_seen = 1'b0;
+    core_step(12);
+    #(bus.period_ns / 2.0);
+    bus.rst_core_n = 1'b1;
+    #0.01;
+    if (bus.core_ready !== 1'b1) fail("core_ready did not rise with the reset pin in scan mode");
+    wait (bus.ready_seen);
+    fabric_step(6);
+    reg_check(REG_TIME_DIV);
+    reg_check(REG_KEY0_SRC);
+    reg_check(REG_CTRL);
+    reg_read(REG_STATUS, data);
+    if (data !== 32'h1) fail($sformatf("STATUS reads %h during the clear after a scan mode reset", data));
+    core_step(300);
+
+    // a reset with packets in flight, which must not leave the block
+    fork
+      run_flows(flows, 40, 20);
+      begin
+        core_step(50);
+        bus.rst_core_n = 1'b0;
+        bus.ready_seen = 1'b0;
+      end
+    join
+    core_step(20);
+    bus.rst_core_n = 1'b1;
+    wait (bus.ready_seen);
+    foreach (flows[i]) send_flow(flows[i], 2, int'(MISS));
+    drain();
+    core_step(300);
+    bus.scan_mode = 1'b0;
+    core_step(4);
+    $display("reset_core: scan mode resets done at cycle %0d", bus.cycle);
+  endtask
+
   task test_reset_core();
     nat_conn flows [$];
     bit [3:0] result;
@@ -1095,6 +1395,7 @@ class nat_tests;
     if (data !== 32'h0) fail($sformatf("STATUS reads %h after the clear", data));
     foreach (flows[i]) send_flow(flows[i], 2, int'(MISS));
     drain();
+    scan_mode_reset(flows);
 
     // a header in the first bus.cycle with bus.core_ready high
     bus.rst_core_n = 1'b0;
@@ -1495,6 +1796,9 @@ class nat_tests;
   task run(string name);
     test_name = name;
     if (test_name == "tracker" || test_name == "deltas" || test_name == "forwarding") time_div = 299;
+    if (test_name == "engine") time_div = 97;
+    if (test_name == "cuckoo") time_div = 150;
+    if (test_name == "record_read") time_div = 1023;
     $display("%s: start, clk_core period %0.3f ns", test_name, bus.period_ns);
     start_run();
     case (test_name)
