@@ -22,7 +22,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -54,8 +54,12 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn
 	$(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
 
 # Placement
+# Spare cells and scan stitching run between global placement and legalization
+POST_GLOBAL_PLACE_TCL ?= flow/spares.tcl flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL
+
 $(STAMP_DIR)/place: $(BUILD_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/place.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)"
 
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
@@ -78,6 +82,10 @@ check: check-early check-floorplan check-floorplan-fault
 # Function groups of the sign-off that need only the sources
 check-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff_function
+
+# Spare-cell map (instance, cell, location)
+spare-map: place
+	openroad -exit -no_init flow/spare_map.tcl
 
 # Layout picture of the placed block
 image: place
