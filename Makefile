@@ -22,7 +22,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place cts route final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -65,6 +65,58 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
 
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/7_final.odb
+gds: $(BUILD_DIR)/7_final.gds
+handoff: $(BUILD_DIR)/handoff/$(DESIGN)_FF.lib
+
+# Clock tree
+$(STAMP_DIR)/cts: $(BUILD_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/cts.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
+
+# Routing
+$(STAMP_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/route.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
+
+# Final database, netlist and parasitics
+$(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/7_final.log flow/finish.tcl
+
+# GDS
+$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/7_final.def $@ > $(LOG_DIR)/7_gds.log 2>&1 || (tail -20 $(LOG_DIR)/7_gds.log; rm -f $@; false)
+
+# Hand-off views, one corner per session because a session with several
+# corners writes the slow clock-to-output into every view
+$(BUILD_DIR)/handoff/$(DESIGN)_SS.lib: $(BUILD_DIR)/7_final.odb flow/handoff.tcl $(SDC)
+	@mkdir -p $(LOG_DIR)
+	HANDOFF_CORNER=SS $(OPENROAD) -log $(LOG_DIR)/handoff_SS.log flow/handoff.tcl
+
+$(BUILD_DIR)/handoff/$(DESIGN)_TT.lib: $(BUILD_DIR)/handoff/$(DESIGN)_SS.lib
+	HANDOFF_CORNER=TT $(OPENROAD) -log $(LOG_DIR)/handoff_TT.log flow/handoff.tcl
+
+$(BUILD_DIR)/handoff/$(DESIGN)_FF.lib: $(BUILD_DIR)/handoff/$(DESIGN)_TT.lib
+	HANDOFF_CORNER=FF $(OPENROAD) -log $(LOG_DIR)/handoff_FF.log flow/handoff.tcl
+
+# Whole sign-off: the command, then the own checks
+signoff: gds handoff spare-map
+	-signoff run signoff/$(DESIGN).toml -j $(THREADS) | tee $(BUILD_DIR)/signoff.log
+	scripts/run_own_checks.sh
+	@grep -q "^SIGNOFF PASS" $(BUILD_DIR)/signoff.log
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	scripts/check_floorplan.sh
@@ -84,12 +136,15 @@ check-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j $(THREADS) --out build/signoff_function
 
 # Spare-cell map (instance, cell, location)
-spare-map: place
-	openroad -exit -no_init flow/spare_map.tcl
+spare-map: final
+	SPARE_MAP_DB=$(BUILD_DIR)/7_final.odb openroad -exit -no_init flow/spare_map.tcl
 
-# Layout picture of the placed block
+# Layout pictures of the placed and the final block
 image: place
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/4_place.def doc/images/autoharp_nat_place.png
+
+image-final: final
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/7_final.def doc/images/autoharp_nat_final.png
 
 # Continuous integration: every step runs, and the summary counts the failures
 ci:

@@ -1,0 +1,193 @@
+# Autoharp-NAT clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/4_place.odb
+read_sdc $::env(SDC_FILE)
+apply_platform_settings
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the spine and the corridor from the macros
+# The spine lies between the key table's east edge and the connection table's west edge,
+# and the corridor between the south row's top and the north row's bottom.
+set core_box [$block getCoreArea]
+set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set key_east 0
+set record_west [$core_box xMax]
+set south_top [$core_box yMin]
+set north_bottom [$core_box yMax]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match u_key_table.* [$inst getName]]} {
+    set key_east [expr {max($key_east, [$box xMax])}]
+  } else {
+    set record_west [expr {min($record_west, [$box xMin])}]
+  }
+  if {[$box yMin] < $core_middle} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+  lappend sram_pins [$inst findITerm clk]
+}
+set junction_x [expr {($key_east + $record_west) / 2.0 / $dbu}]
+set junction_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+puts [format "Spine %.2f to %.2f um, corridor %.2f to %.2f um, junction %.2f %.2f um" \
+  [expr {$key_east / double($dbu)}] [expr {$record_west / double($dbu)}] \
+  [expr {$south_top / double($dbu)}] [expr {$north_bottom / double($dbu)}] $junction_x $junction_y]
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own that is clocked well before
+# the flops, and the SRAM inputs need 50 ps of hold. They are hung on register leaves below.
+foreach iterm $sram_pins {
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne "clk_core"} {
+    utl::error FLW 20 "[[$iterm getInst] getName]/clk is not on clk_core"
+  }
+  $iterm disconnect
+}
+puts "Disconnected [llength $sram_pins] SRAM clock pins"
+
+# Place the root buffer where the spine meets the corridor
+# The wire from clk_core on the north edge runs straight down the spine to it.
+# insert_buffer appends a number to both names, so the root is kept by handle.
+set root [sta::sta_to_db_inst [insert_buffer -net clk_core -buffer_cell BUFx24_ASAP7_75t_L \
+  -location [list $junction_x $junction_y] -buffer_name clk_core_root -net_name clk_core_root]]
+set root_net [[$root findITerm Y] getNet]
+puts "Placed [$root getName] driving [$root_net getName]"
+
+# Build the trees
+# The tree builder treats the clock gates as macro sinks and delays the ungated register tree
+# to meet the gated branches, with a chain of about ten BUFx16f below the root. That chain
+# sets most of the insertion delay.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+
+# Legalize the clock buffers with the root held at the junction
+$root setPlacementStatus FIRM
+estimate_parasitics -placement
+detailed_placement
+$root setPlacementStatus PLACED
+
+# Collect the leaves of the ungated clk_core tree
+# A leaf net drives register clock pins and no buffer, and is reached from the root through
+# buffers and inverters only, so its latency is that of the flops it clocks.
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      # A dummy load of the tree builder has no output net and counts as neither.
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+          incr buffers
+        }
+      }
+    } elseif {![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && $buffers == 0} {
+    lappend leaves $net
+  }
+}
+puts "Found [llength $leaves] leaf nets on the clk_core register tree"
+
+# Hang each SRAM clock pin on the nearest leaf
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts [format "  %-50s on %-40s %6.1f um" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Write worst slack at each corner to the log and the report
+proc report_corner_slack {stage stream} {
+  foreach corner $::corners {
+    set line [format "%-14s %s  setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+    puts $line
+    puts $stream $line
+  }
+}
+
+# Report the tree before repair
+file mkdir $build_dir/reports
+set report $build_dir/reports/5_cts.rpt
+set stream [open $report w]
+report_corner_slack "before repair" $stream
+close $stream
+foreach corner $corners {
+  report_clock_latency -scenes $corner -digits 1
+}
+
+# Repair setup, then hold
+# Hold is repaired at every corner with 5 ps to spare, which mainly binds at FF.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+# Legalize the repair buffers
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build_dir/5_cts.odb
+
+# Report the repaired tree and slack
+set stream [open $report a]
+report_corner_slack "after repair" $stream
+puts $stream "\nSRAM clock arrival"
+close $stream
+# Only the SRAMs have a clock pin named in lower case.
+foreach pin [get_pins */clk] {
+  foreach corner $corners {
+    report_arrival -scene $corner -digits 1 $pin >> $report
+  }
+}
+foreach corner $corners {
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
+  report_clock_skew -setup -scenes $corner -digits 1 >> $report
+  report_clock_skew -hold -scenes $corner -digits 1 >> $report
+  report_clock_latency -scenes $corner -digits 1 >> $report
+  report_checks -path_delay max -corner $corner -format full_clock_expanded -digits 1 >> $report
+  report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

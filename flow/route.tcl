@@ -1,0 +1,70 @@
+# Autoharp-NAT routing
+
+source [file join [file dirname [info script]] common.tcl]
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+apply_platform_settings
+file mkdir $build_dir/reports
+
+# Write worst slack at each corner to the log and the report
+proc report_corner_slack {stage stream} {
+  foreach corner $::corners {
+    set line [format "%-16s %s  setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+    puts $line
+    puts $stream $line
+  }
+}
+
+# Keep signals below the M8 and M9 power mesh
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally
+# Overflow stops the run here, before the long detailed route.
+pin_access
+global_route -congestion_report_file $build_dir/reports/6_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report $build_dir/reports/6_route.rpt
+set stream [open $report w]
+report_corner_slack "global route" $stream
+close $stream
+
+# Repair timing on global-route parasitics
+# The incremental route takes in only the nets that the repair and legalization touched.
+if {[sta::worst_slack_scene SS max] < 0 || [sta::worst_slack_scene FF min] < 0 || [sta::worst_slack_scene SS min] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/reports/6_global_route_repair_congestion.rpt
+  estimate_parasitics -global_routing
+  set stream [open $report a]
+  report_corner_slack "after repair" $stream
+  close $stream
+}
+write_guides $build_dir/route.guide
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Check antennas
+# The ASAP7 technology LEF carries no antenna rules, so this check passes by construction.
+check_antennas -report_file $build_dir/reports/6_antenna.rpt
+
+# Fill every row
+# Filler goes in after routing, because ASAP7 fillers carry only the rails and so cannot
+# collide with signal wires. The DRC deck needs every row filled.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# Connect supplies of the new cells
+global_connect
+
+write_db $build_dir/6_route.odb
