@@ -284,7 +284,7 @@ For the packet, with ``len`` its payload length:
 * ``ack_o = ack - delta[r]``, the acknowledgement in the receiver's original numbering
 * ``win`` is the window unscaled on a SYN or SYNACK, shifted left by ``s.scale``
   when both directions have scale known, else unscaled; ``win1 = max(win, 1)``
-* ``maxack = max(s.maxwin, 66000)``
+* ``maxack = max(s.maxwin, 66000)``, with ``s.maxwin`` as stored before this packet
 
 If *s* is not learned, it is learned from the packet: ``s.end = end``,
 ``s.maxwin = win1``, and ``s.maxend = end`` on a SYN or SYNACK or ``end + win1``

@@ -401,11 +401,26 @@ waits for a memory, because table accesses are engine commands that firmware sta
 and polls. A transfer of a size other than a word gets an ERROR response without a
 handshake.
 
-Two rules keep a transfer from being performed twice or after an ERROR. The fabric
-answers ERROR while its synchronized copy of ``core_up`` is low, and after its own
-reset it raises a new request only once it sees ``bus_ack`` low. The core, after its
-own reset, accepts a request only once it has seen ``bus_req`` low, so a request left
-over from before a core reset is never performed.
+Three rules keep a transfer from being performed twice, or after its ERROR
+response. They are the rules that the handshake model proves (see the protocol
+models document).
+
+* The fabric answers ERROR while its synchronized copy of ``core_up`` is low, and
+  then lowers ``bus_req`` without waiting for an acknowledge.
+* A fabric reset drops the AHB transfer but not an open handshake. ``bus_req`` stays
+  high until the acknowledge is seen, and a new request is raised only when both
+  ``bus_req`` and the synchronized ``bus_ack`` are low. An acknowledge that arrives
+  late therefore lowers the old request and never answers the next transfer.
+* The core, after its own reset, accepts a request only once it has seen
+  ``bus_req`` low, so a request left over from before a core reset is never
+  performed.
+
+The three synchronizers of the handshake (``bus_req`` into the core, ``bus_ack`` and
+``core_up`` into the fabric) have no reset. A reset to 0 would fake a low request
+or acknowledge, which is exactly what the rules above must not trust. Because
+``bus_req`` has no reset either, ``clk_fabric`` must run for at least three cycles
+while ``rst_core_n`` is low at power-up, which clears it through the ``core_up``
+rule.
 
 Resets
 ~~~~~~
@@ -423,8 +438,8 @@ Inside the core the synchronized reset is used as a synchronous reset, because t
 ASAP7 scan flops have no asynchronous reset. Both clocks must therefore run during
 reset. Only control state is reset: valid bits, state machines, counters, handshake
 flags and the egress valid, first and verdict registers. Data registers have no
-reset, and each is qualified by a valid bit that is reset. Only the synchronizer
-flops and the ready flop have an asynchronous reset.
+reset, and each is qualified by a valid bit that is reset. Only the two reset
+synchronizer flops and the ready flop have an asynchronous reset.
 
 ``rst_fabric_n`` is the AHB HRESETn. The fabric's reset controller releases it on a
 ``clk_fabric`` edge, so it is used directly as a synchronous reset and timed like the
@@ -433,11 +448,8 @@ other north-edge inputs.
 The minimum widths are 8 ns for ``rst_core_n`` and two fabric cycles for
 ``rst_fabric_n``. Eight nanoseconds is four fabric periods, so the fabric's
 two-flop copy of ``core_up`` sees every core reset whatever the phase, and the core
-registers get at least nine ``clk_core`` edges in reset. Two fabric cycles (4 ns) are
-longer than the core's synchronizer takes to see a request fall (at most three core
-cycles, 2.5 ns). By the time the fabric can open a new transfer after its reset, the
-core has either performed the open one with its own address and data or seen its
-request fall.
+registers get at least nine ``clk_core`` edges in reset. The fabric reset needs no
+timing argument, because an open handshake finishes across it.
 
 What each reset does at the ports is given in the Autoharp-NAT interface, section
 Resets.

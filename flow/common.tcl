@@ -40,3 +40,17 @@ proc apply_platform_settings {} {
     set_dont_use $::pnr_dont_use
     unset_dont_use $::pnr_dont_use_exceptions
 }
+
+# Tighten the tracker loop for repair only
+proc apply_loop_margin {} {
+    set clock_pins {}
+    foreach pattern $::loop_endpoint_patterns {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] == 0} {
+            error "no tracker loop endpoint matches $pattern"
+        }
+        set clock_pins [concat $clock_pins [get_pins -of_objects $cells -filter "is_clock==1"]]
+    }
+    set_clock_uncertainty -setup $::loop_setup_uncertainty_ps $clock_pins
+    puts "Loop margin: [llength $clock_pins] endpoints at $::loop_setup_uncertainty_ps ps setup uncertainty"
+}

@@ -67,3 +67,11 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # because hold repair on the SRAM inputs runs short of cells without them.
 set pnr_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL*}
 set pnr_dont_use_exceptions {HB*xp67_ASAP7*}
+
+# Tracker loop margin
+# The respin adds a few spare gates to the tracker's next-state path, so the
+# loop must keep 120 ps of setup slack. Repair sees the loop endpoints with that
+# much more setup uncertainty; sign-off reads the constraints unchanged.
+# The result store's flops take the name of the top-level net they drive.
+set loop_endpoint_patterns {u_tracker.t2_*_reg store_data*_reg}
+set loop_setup_uncertainty_ps [expr {25 + 120}]

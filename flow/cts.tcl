@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/4_place.odb
 read_sdc $::env(SDC_FILE)
+apply_loop_margin
 apply_platform_settings
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -134,6 +135,7 @@ foreach iterm $sram_pins {
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+apply_loop_margin
 estimate_parasitics -placement
 
 # Write worst slack at each corner to the log and the report

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/3_pdn.odb
 read_sdc $::env(SDC_FILE)
+apply_loop_margin
 
 # Set wire parasitics and usable cells
 apply_platform_settings

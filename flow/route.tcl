@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+apply_loop_margin
 apply_platform_settings
 file mkdir $build_dir/reports
 

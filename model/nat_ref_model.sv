@@ -235,6 +235,8 @@ package nat_ref_model_pkg;
     else win = {16'd0, window} << next.scale[s];
     win1 = (win == 0) ? 32'd1 : win;
 
+    max_ack = (next.max_win[s] > 32'd66000) ? next.max_win[s] : 32'd66000;
+
     if (!sender_learned) begin
       next.seq_end[s] = seg_end;
       next.max_win[s] = win1;
@@ -244,8 +246,6 @@ package nat_ref_model_pkg;
         next.known[s] = 1'b1;
       end
     end
-
-    max_ack = (next.max_win[s] > 32'd66000) ? next.max_win[s] : 32'd66000;
 
     in_window = 1'b1;
     if (sender_learned) begin

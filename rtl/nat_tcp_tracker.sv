@@ -100,6 +100,19 @@ module nat_tcp_tracker (
     logic [3:0]  state;
   } track_t;
 
+  // Candidate fields read by the checks
+  typedef struct packed {
+    logic        sender_known;
+    logic [3:0]  sender_scale;
+    logic        receiver_known;
+    logic [31:0] sender_max_win;
+    logic [31:0] sender_max_end;
+    logic [31:0] sender_end;
+    logic [31:0] receiver_max_win;
+    logic [31:0] receiver_max_end;
+    logic [31:0] receiver_end;
+  } view_t;
+
   // Swap the directions so that dir0 is the sender
   function automatic track_t sender_first(input track_t track, input logic dir);
     track_t swapped;
@@ -109,6 +122,34 @@ module nat_tcp_tracker (
       swapped.dir1 = track.dir0;
     end
     return swapped;
+  endfunction
+
+  // Gather the checked fields
+  function automatic view_t view_of(input direction_t sender, input logic receiver_known,
+                                    input logic [31:0] receiver_max_win, input logic [31:0] receiver_max_end,
+                                    input logic [31:0] receiver_end);
+    view_t view;
+    view.sender_known     = sender.scale_known;
+    view.sender_scale     = sender.scale;
+    view.receiver_known   = receiver_known;
+    view.sender_max_win   = sender.max_win;
+    view.sender_max_end   = sender.max_end;
+    view.sender_end       = sender.end_seq;
+    view.receiver_max_win = receiver_max_win;
+    view.receiver_max_end = receiver_max_end;
+    view.receiver_end     = receiver_end;
+    return view;
+  endfunction
+
+  // Test a - b + c >= 0, signed
+  // The carry-save stage is written out because synthesis chains two carry
+  // paths for a three-operand sum.
+  function automatic logic sum_not_negative(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] sum;
+    logic [30:0] carry;
+    sum   = a ^ ~b ^ c;
+    carry = (a[30:0] & ~b[30:0]) | (a[30:0] & c[30:0]) | (~b[30:0] & c[30:0]);
+    return $signed(sum + {carry, 1'b1}) >= 0;
   endfunction
 
   // Look up the state table
@@ -216,8 +257,9 @@ module nat_tcp_tracker (
   assign segment_end  = pkt_seq + 32'(pkt_length) + 32'(pkt_syn) + 32'(pkt_fin);
   assign ack_original = pkt_ack - peer_delta;
 
-  // Forecast the store as T1 will see it. Only a result that enters the store at
-  // this edge is left to the T1 mux, so the loop stays one 2:1 mux deep.
+  // Forecast the store as T1 will see it
+  // A result that enters the store at this edge is left to T1, which checks
+  // it beside the older entry.
   logic         t2_valid;
   logic         t2_hit;
   logic [8:0]   t2_conn;
@@ -256,10 +298,10 @@ module nat_tcp_tracker (
   logic [3:0]   t1_wscale;
   logic         t1_wscale_present;
   logic [15:0]  t1_window;
+  logic         t1_window_zero;
   logic [31:0]  t1_seq;
   logic [31:0]  t1_end;
   logic [31:0]  t1_ack_original;
-  logic         t1_newest;
   track_t       t1_older;
   logic [31:0]  t1_new_src;
   logic [31:0]  t1_new_dst;
@@ -290,11 +332,36 @@ module nat_tcp_tracker (
     t1_wscale         <= pkt_wscale;
     t1_wscale_present <= pkt_wscale_present;
     t1_window         <= pkt_window;
+    t1_window_zero    <= pkt_window == 16'd0;
     t1_seq            <= pkt_seq;
     t1_end            <= segment_end;
     t1_ack_original   <= ack_original;
-    t1_newest         <= newest_match;
     t1_older          <= sender_first(older, rec_dir);
+  end
+
+  // Copy the direction and the newest-match flag
+  // One flop per group of loads keeps buffer trees away from the swap in
+  // front of the checks and from the late selects. The keep attribute stops
+  // synthesis from merging the copies.
+  localparam int VIEW_SLICE    = 8;
+  localparam int DIR_COPIES    = ($bits(view_t) + VIEW_SLICE - 1) / VIEW_SLICE;
+  localparam int NEWEST_COPIES = 6;
+
+  logic [DIR_COPIES-1:0]    t1_dir_copy;
+  logic [NEWEST_COPIES-1:0] t1_newest_copy;
+
+  for (genvar i = 0; i < DIR_COPIES; i++) begin : g_dir_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      t1_dir_copy[i] <= rec_dir;
+    end
+  end
+
+  for (genvar i = 0; i < NEWEST_COPIES; i++) begin : g_newest_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      t1_newest_copy[i] <= newest_match;
+    end
   end
 
   // Hold the rewrite fields until the output stage
@@ -310,72 +377,81 @@ module nat_tcp_tracker (
   end
 
   // T1 (cycle 8)
-  track_t       newest;
-  track_t       forwarded;
-  direction_t   sender;
+  track_t       latest;
+  view_t        latest_as_dir0;
+  view_t        latest_as_dir1;
+  view_t [1:0]  view;
+  logic [1:0][3:0]  checks;
+  logic [1:0]       sender_nonzero;
+  logic [1:0]       receiver_nonzero;
+  logic [1:0]       end_advances;
+  logic [1:0][31:0] receiver_gap;
+  logic [1:0][31:0] scaled_window;
+  logic [3:0]   state;
   logic [1:0]   action;
   logic [3:0]   next_state;
-  logic         reopen;
-  logic         sender_learned;
-  logic         receiver_learned;
-  logic [31:0]  ack_gap;
-  logic         check_i;
-  logic         check_ii;
-  logic         check_iii;
-  logic         check_iv;
-  logic         in_window;
-  logic         scaled;
-  logic [31:0]  window;
-  logic [31:0]  window1;
   track_t       base;
 
-  assign newest    = sender_first(store_data[0], t1_dir);
-  assign forwarded = t1_newest ? newest : t1_older;
-  assign sender    = forwarded.dir0;
+  assign latest = store_data[0];
 
-  assign {action, next_state} = state_step(t1_dir, t1_event, forwarded.state);
-  assign reopen = action == REOPEN;
+  // Orient the result register for this packet
+  assign latest_as_dir0 = view_of(latest.dir0, latest.dir1.scale_known, latest.dir1.max_win, latest.dir1.max_end,
+                                  latest.dir1.end_seq);
+  assign latest_as_dir1 = view_of(latest.dir1, latest.dir0.scale_known, latest.dir0.max_win, latest.dir0.max_end,
+                                  latest.dir0.end_seq);
 
-  // A reopen clears both directions, so no check applies
-  assign sender_learned   = ~reopen & (sender.max_win != 32'd0);
-  assign receiver_learned = ~reopen & (forwarded.dir1.max_win != 32'd0);
-
-  // Compare sequence numbers as a subtract and sign bit
-  assign check_i   = $signed(sender.max_end - t1_seq) >= 0;
-  assign check_ii  = $signed(t1_end - sender.end_seq + forwarded.dir1.max_win) >= 0;
-  assign check_iii = $signed(forwarded.dir1.end_seq - t1_ack_original) >= 0;
-
-  // Form both sums of check IV and pick one afterwards, so that the maximum
-  // with 66000 is not in series with the adder
-  assign ack_gap  = t1_ack_original - forwarded.dir1.end_seq;
-  assign check_iv = (sender.max_win > MIN_ACK_WINDOW) ? ($signed(ack_gap + sender.max_win) >= 0)
-                                                      : ($signed(ack_gap + MIN_ACK_WINDOW) >= 0);
-
-  assign in_window = (~sender_learned | (check_i & check_ii))
-                   & (~(receiver_learned & t1_ack_flag) | (check_iii & check_iv));
-
-  // Scale the window
-  assign scaled  = ~t1_syn_event & sender.scale_known & forwarded.dir1.scale_known;
-  assign window  = scaled ? (32'(t1_window) << sender.scale) : 32'(t1_window);
-  assign window1 = (window == 32'd0) ? 32'd1 : window;
-
-  always_comb begin
-    base = forwarded;
-    if (reopen) begin
-      base.dir0 = '0;
-      base.dir1 = '0;
-    end
+  for (genvar i = 0; i < $bits(view_t); i++) begin : g_orient
+    assign view[1][i] = t1_dir_copy[i / VIEW_SLICE] ? latest_as_dir1[i] : latest_as_dir0[i];
   end
+
+  assign view[0] = view_of(t1_older.dir0, t1_older.dir1.scale_known, t1_older.dir1.max_win, t1_older.dir1.max_end,
+                           t1_older.dir1.end_seq);
+
+  // Check both candidates
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    logic [3:0]  shift;
+
+    // Compare sequence numbers as a subtract and sign bit
+    assign checks[c][0] = $signed(view[c].sender_max_end - t1_seq) >= 0;
+    assign checks[c][1] = sum_not_negative(t1_end, view[c].sender_end, view[c].receiver_max_win);
+    assign checks[c][2] = $signed(view[c].receiver_end - t1_ack_original) >= 0;
+
+    // Form both sums of check IV and pick one afterwards, so that the maximum
+    // with 66000 is not in series with the adder
+    assign checks[c][3] = (view[c].sender_max_win > MIN_ACK_WINDOW)
+                        ? sum_not_negative(t1_ack_original, view[c].receiver_end, view[c].sender_max_win)
+                        : sum_not_negative(t1_ack_original, view[c].receiver_end, MIN_ACK_WINDOW);
+
+    assign sender_nonzero[c]   = view[c].sender_max_win != 32'd0;
+    assign receiver_nonzero[c] = view[c].receiver_max_win != 32'd0;
+    assign end_advances[c]     = $signed(t1_end - view[c].sender_end) >= 0;
+
+    // Subtract the acknowledgement ahead of T2
+    assign receiver_gap[c] = view[c].receiver_max_end - t1_ack_original;
+
+    // Scale the window
+    assign shift = (~t1_syn_event & view[c].sender_known & view[c].receiver_known) ? view[c].sender_scale : 4'd0;
+    assign scaled_window[c] = 32'(t1_window) << shift;
+  end
+
+  // Select the youngest candidate
+  // The window checks go to T2 for both candidates and are picked there.
+  assign state = t1_newest_copy[0] ? latest.state : t1_older.state;
+  assign base  = t1_newest_copy[5] ? sender_first(latest, t1_dir) : t1_older;
+
+  assign {action, next_state} = state_step(t1_dir, t1_event, state);
 
   // Register T1
   logic         t2_tcp;
   logic         t2_udp;
   logic         t2_tunnel;
   logic         t2_dir;
+  logic         t2_newest;
   logic [1:0]   t2_action;
   logic [3:0]   t2_next_state;
-  logic         t2_in_window;
-  logic         t2_sender_learned;
+  logic [1:0][3:0] t2_checks;
+  logic         t2_sender_nonzero;
+  logic         t2_receiver_nonzero;
   logic         t2_end_advances;
   logic         t2_ack_flag;
   logic         t2_syn_event;
@@ -383,8 +459,9 @@ module nat_tcp_tracker (
   logic         t2_wscale_present;
   logic [31:0]  t2_end;
   logic [31:0]  t2_window;
-  logic [31:0]  t2_window1;
+  logic         t2_window_zero;
   logic [31:0]  t2_ack_original;
+  logic [31:0]  t2_receiver_gap;
   track_t       t2_base;
 
   always_ff @(posedge clk) begin
@@ -398,40 +475,52 @@ module nat_tcp_tracker (
   end
 
   always_ff @(posedge clk) begin
-    t2_conn           <= t1_conn;
-    t2_dir            <= t1_dir;
-    t2_tcp            <= t1_tcp;
-    t2_udp            <= t1_udp;
-    t2_tunnel         <= t1_tunnel;
-    t2_action         <= action;
-    t2_next_state     <= next_state;
-    t2_in_window      <= in_window;
-    t2_sender_learned <= sender_learned;
-    t2_end_advances   <= $signed(t1_end - sender.end_seq) >= 0;
-    t2_ack_flag       <= t1_ack_flag;
-    t2_syn_event      <= t1_syn_event;
-    t2_wscale         <= t1_wscale;
-    t2_wscale_present <= t1_wscale_present;
-    t2_end            <= t1_end;
-    t2_window         <= window;
-    t2_window1        <= window1;
-    t2_ack_original   <= t1_ack_original;
-    t2_base           <= base;
+    t2_conn             <= t1_conn;
+    t2_dir              <= t1_dir;
+    t2_tcp              <= t1_tcp;
+    t2_udp              <= t1_udp;
+    t2_tunnel           <= t1_tunnel;
+    t2_newest           <= t1_newest_copy[0];
+    t2_action           <= action;
+    t2_next_state       <= next_state;
+    t2_checks           <= checks;
+    t2_sender_nonzero   <= t1_newest_copy[0] ? sender_nonzero[1] : sender_nonzero[0];
+    t2_receiver_nonzero <= t1_newest_copy[0] ? receiver_nonzero[1] : receiver_nonzero[0];
+    t2_end_advances     <= t1_newest_copy[0] ? end_advances[1] : end_advances[0];
+    t2_ack_flag         <= t1_ack_flag;
+    t2_syn_event        <= t1_syn_event;
+    t2_wscale           <= t1_wscale;
+    t2_wscale_present   <= t1_wscale_present;
+    t2_end              <= t1_end;
+    t2_window[15:0]     <= t1_newest_copy[1] ? scaled_window[1][15:0] : scaled_window[0][15:0];
+    t2_window[31:16]    <= t1_newest_copy[2] ? scaled_window[1][31:16] : scaled_window[0][31:16];
+    t2_window_zero      <= t1_window_zero;
+    t2_ack_original     <= t1_ack_original;
+    t2_receiver_gap[15:0]  <= t1_newest_copy[3] ? receiver_gap[1][15:0] : receiver_gap[0][15:0];
+    t2_receiver_gap[31:16] <= t1_newest_copy[4] ? receiver_gap[1][31:16] : receiver_gap[0][31:16];
+    t2_base             <= base;
   end
 
   // T2 (cycle 9)
+  logic [3:0]   checks_taken;
+  logic         reopen;
+  logic         sender_learned;
+  logic         receiver_learned;
+  logic         in_window;
+  logic         forward_tcp;
+  logic [31:0]  window1;
   logic [31:0]  end_window;
   logic [31:0]  ack_window;
   logic         window_grows;
   logic         max_end_grows;
+  logic         raise_window;
+  logic         extend_sender;
+  logic         extend_receiver;
   logic [15:0]  arrival_time;
   logic [8:0][15:0] time_history;
-  direction_t   sender_next;
-  direction_t   receiver_next;
-  logic         forward_tcp;
-  track_t       tracked;
-  track_t       stamped;
-  track_t       result_sender_first;
+  track_t       kept;
+  track_t       settled;
+  track_t       result_track;
   logic [1:0]   verdict;
 
   // Delay TIME so that a packet is stamped with its value at beat 0
@@ -441,71 +530,102 @@ module nat_tcp_tracker (
 
   assign arrival_time = time_history[8];
 
-  // The window adds wait for T2 to keep the scale shift short in T1
-  assign end_window    = t2_end + t2_window1;
-  assign ack_window    = t2_ack_original + t2_window1;
+  // Apply the checks of the youngest candidate
+  assign checks_taken = t2_newest ? t2_checks[1] : t2_checks[0];
+  assign reopen       = t2_action == REOPEN;
+
+  // A reopen clears both directions, so no check applies
+  assign sender_learned   = ~reopen & t2_sender_nonzero;
+  assign receiver_learned = ~reopen & t2_receiver_nonzero;
+
+  assign in_window = (~sender_learned | (checks_taken[0] & checks_taken[1]))
+                   & (~(receiver_learned & t2_ack_flag) | (checks_taken[2] & checks_taken[3]));
+
+  assign forward_tcp = t2_tcp & (t2_action != REJECT) & in_window;
+
+  // Raise a zero window to 1
+  // The scale shift never pushes a bit of the 16-bit window out of 32 bits,
+  // so the scaled window is 0 exactly when the raw one is.
+  assign window1 = {t2_window[31:1], t2_window[0] | t2_window_zero};
+
+  assign end_window    = t2_end + window1;
+  assign ack_window    = t2_ack_original + window1;
   assign window_grows  = t2_window > t2_base.dir0.max_win;
-  assign max_end_grows = $signed(t2_ack_original + t2_window1 - t2_base.dir1.max_end) >= 0;
+  assign max_end_grows = $signed(window1 - t2_receiver_gap) >= 0;
 
-  // Learn and advance the sender
+  // Clear both directions on a reopen
+  // The comparisons above read the uncleared base. A reopen is a SYN without
+  // ACK whose sender is not learned, so neither of them is used then.
   always_comb begin
-    sender_next = t2_base.dir0;
-    if (!t2_sender_learned) begin
-      sender_next.end_seq = t2_end;
-      sender_next.max_win = t2_window1;
-      sender_next.max_end = t2_syn_event ? t2_end : end_window;
-      if (t2_syn_event && t2_wscale_present) begin
-        sender_next.scale       = (t2_wscale > 4'd14) ? 4'd14 : t2_wscale;
-        sender_next.scale_known = 1'b1;
-      end
-    end else begin
-      if (t2_end_advances) begin
-        sender_next.end_seq = t2_end;
-      end
-      if (window_grows) begin
-        sender_next.max_win = t2_window;
-      end
+    kept = t2_base;
+    if (reopen) begin
+      kept.dir0 = '0;
+      kept.dir1 = '0;
     end
   end
 
-  // Advance the receiver
+  // Settle every field that waits for no adder or compare
+  // A non-TCP record keeps its fields apart from the time, even when its
+  // flags decode as a reopen.
   always_comb begin
-    receiver_next = t2_base.dir1;
-    if (t2_ack_flag && max_end_grows) begin
-      receiver_next.max_end = ack_window;
-    end
-  end
-
-  always_comb begin
-    tracked           = t2_base;
-    tracked.dir0      = sender_next;
-    tracked.dir1      = receiver_next;
-    tracked.last_seen = arrival_time;
-    if (t2_action != IGNORE) begin
-      tracked.state = t2_next_state;
-    end
-  end
-
-  always_comb begin
-    stamped           = t2_base;
-    stamped.last_seen = arrival_time;
-  end
-
-  assign forward_tcp = t2_tcp & (t2_action != REJECT) & t2_in_window;
-
-  always_comb begin
+    settled = t2_base;
     if (!t2_tcp) begin
-      result_sender_first = stamped;
+      settled.last_seen = arrival_time;
     end else if (forward_tcp) begin
-      result_sender_first = tracked;
-    end else begin
-      result_sender_first = t2_base;
+      settled           = kept;
+      settled.last_seen = arrival_time;
+      if (t2_action != IGNORE) begin
+        settled.state = t2_next_state;
+      end
+      if (!sender_learned) begin
+        settled.dir0.end_seq = t2_end;
+        settled.dir0.max_win = window1;
+        settled.dir0.max_end = t2_end;
+        if (t2_syn_event && t2_wscale_present) begin
+          settled.dir0.scale       = (t2_wscale > 4'd14) ? 4'd14 : t2_wscale;
+          settled.dir0.scale_known = 1'b1;
+        end
+      end else if (t2_end_advances) begin
+        settled.dir0.end_seq = t2_end;
+      end
+    end
+  end
+
+  // Learn and advance with the late fields last
+  // Each late field is written after the swap into record order, so that
+  // the compare or adder behind it sees only one mux before the store.
+  assign raise_window    = forward_tcp & sender_learned & window_grows;
+  assign extend_sender   = forward_tcp & ~sender_learned & ~t2_syn_event;
+  assign extend_receiver = forward_tcp & t2_ack_flag & max_end_grows;
+
+  always_comb begin
+    result_track = sender_first(settled, t2_dir);
+    if (raise_window) begin
+      if (t2_dir) begin
+        result_track.dir1.max_win = t2_window;
+      end else begin
+        result_track.dir0.max_win = t2_window;
+      end
+    end
+    if (extend_sender) begin
+      if (t2_dir) begin
+        result_track.dir1.max_end = end_window;
+      end else begin
+        result_track.dir0.max_end = end_window;
+      end
+    end
+    if (extend_receiver) begin
+      if (t2_dir) begin
+        result_track.dir0.max_end = ack_window;
+      end else begin
+        result_track.dir1.max_end = ack_window;
+      end
     end
   end
 
   assign result_valid = t2_hit;
   assign result_conn  = t2_conn;
-  assign result_data  = sender_first(result_sender_first, t2_dir);
+  assign result_data  = result_track;
 
   // Decide the verdict
   always_comb begin
@@ -515,7 +635,7 @@ module nat_tcp_tracker (
       verdict = VERDICT_FORWARD;
     end else if (t2_action == REJECT) begin
       verdict = VERDICT_DROP_STATE;
-    end else if (!t2_in_window) begin
+    end else if (!in_window) begin
       verdict = VERDICT_DROP_WINDOW;
     end else begin
       verdict = VERDICT_FORWARD;
