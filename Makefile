@@ -19,7 +19,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.tcl flow/config.tcl
 SDC := $(SDC_FILE) $(SCAN_SDC_FILE)
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place cts route final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
