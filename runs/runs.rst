@@ -6,9 +6,11 @@ the SS corner in the ``func`` mode, with the constraints' 5% derates and 25 ps
 setup uncertainty. Until the clock tree exists, clocks are ideal. Area is
 standard cells without taps and macros.
 
-=====  =======  =============  =========  ========  ==========  ========  ===  ==========  =========================================
+=====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================
 Run    Commit   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
-=====  =======  =============  =========  ========  ==========  ========  ===  ==========  =========================================
-r01    fc8d4f3  synthesis      n/a        n/a       n/a         n/a       n/a  6,183       :doc:`r01_first_synthesis`
-r02    fc8d4f3  placement      -0.3       -0.3      not run     0         n/a  6,430       :doc:`r02_first_placement`
-=====  =======  =============  =========  ========  ==========  ========  ===  ==========  =========================================
+=====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================
+r01    fc8d4f3  synthesis      n/a        n/a       n/a         n/a       n/a  6,183       r01_first_synthesis.rst
+r02    fc8d4f3  placement      -0.3       -0.3      not run     0         n/a  6,430       r02_first_placement.rst
+r03    e1788dd  placement      +8.3       0         not run     0         n/a  6,706       r03_tracker_loop.rst
+r04    fc8d4f3  global route   -36.2      -294      +4.3 SS     0         n/a  n/a         r04_first_clock_tree_and_route.rst
+=====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================

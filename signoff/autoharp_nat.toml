@@ -2,10 +2,14 @@ include = "signoff/autoharp_nat.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/autoharp_nat"
+final = "7_final"
+
 [files]
-synth = "build/autoharp_nat/1_synth.v"
-odb = "build/autoharp_nat/7_final.odb"
-gds = "build/autoharp_nat/7_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
