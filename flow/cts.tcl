@@ -178,11 +178,11 @@ report_corner_slack "after repair" $stream
 puts $stream "\nSRAM clock arrival"
 close $stream
 # Only the SRAMs have a clock pin named in lower case.
+set stream [open $report a]
 foreach pin [get_pins */clk] {
-  foreach corner $corners {
-    report_arrival -scene $corner -digits 1 $pin >> $report
-  }
+  puts $stream "[get_full_name $pin]"
 }
+close $stream
 foreach corner $corners {
   report_clock_skew -setup -scenes $corner -digits 1
   report_clock_latency -scenes $corner -digits 1
