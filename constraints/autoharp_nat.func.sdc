@@ -68,9 +68,17 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_c
 # Drop hold across the crossing, since the clocks have no fixed phase.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
-# Scan ports
-# With scan_en held at 0 no flop captures its SI, so scan_in feeds no
-# functional path. The scan_shift constraints time it.
-set_false_path -from [get_ports scan_in*]
-# scan_out carries chain data that only the shift mode reads.
-set_false_path -to [get_ports scan_out*]
+# Scan ports, north edge
+# The chains are idle in this mode. The core chains' ports take the header
+# link's budgets and the fabric chain's ports the AHB budgets, so that the
+# last flop of a chain still meets the period of its clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max 375 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 333 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$fabric_clock -max 1000 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric_clock -max 1000 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[8]}]

@@ -4,8 +4,9 @@ Autoharp-NAT design review
 The architecture was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete failing case and fixed in the
 architecture, and the Autoharp-NAT specification describes the design as fixed. A
-second review followed when the pipeline changed (the adjust stage, the latency of
-13 and the fixed life of result store entries), and its cases are listed separately.
+second reading of the plan found four more cases, which are listed separately.
+Their fixes changed the pipeline (the adjust stage, the latency of 13 and the fixed
+life of result store entries).
 
 The last column names the test or run that covers each row. A bench run is a run of
 the signoff testbench selected with ``+test=NAME``. The Murphi models run with
@@ -161,9 +162,10 @@ Second review
        at line rate on one row none comes. An install that writes its seed there
        waits forever, and firmware polls a command that never ends.
      - medium
-     - INSERT does not write the tracker columns, because the seed is pinned. A seed
-       write or a record read waits at most 4096 cycles and then ends with BUSY, and
-       an INSERT that finds a seed pending does the same.
+     - INSERT does not wait for the tracker columns, because the seed is pinned. A
+       record read waits at most 4096 cycles for a free edge and then ends with BUSY,
+       and an INSERT that finds the previous seed still pending does the same, with
+       the tables unchanged.
      - bench ``record_read``
    * - S4
      - The core leaves reset on an edge that depends on where ``rst_core_n`` rises

@@ -141,7 +141,7 @@ set core_flops {}
 set fabric_flops {}
 set held {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   if {[is_synchronizer $inst]} {

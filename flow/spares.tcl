@@ -126,19 +126,42 @@ proc add_spare {name master_name x y} {
   return $inst
 }
 
-# Tie every signal input except the clock
+# Tie every signal input of a gate
+# A spare flop is clocked by clk_core and takes scan_en like every scan flop,
+# and the stitcher puts it on a chain, so that a flop added by a metal-only
+# change already sits on a clock leaf and a chain. Only its D is tied.
 proc tie_inputs {inst net} {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" && [$mterm getName] != "CLK"} {
-      $iterm connect $net
+    if {[$mterm getName] == "CLK"} {
+      $iterm connect $::core_clock_net
+      continue
+    }
+    if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} {
+      continue
+    }
+    switch [$mterm getName] {
+      SE {$iterm connect $::scan_enable_net}
+      SI {}
+      default {$iterm connect $net}
     }
   }
 }
 
+# Find the nets of the core clock and the scan enable ports
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+    utl::error FLW 43 "port $name has no net for the spare flops"
+  }
+  return [$bterm getNet]
+}
+set core_clock_net [port_net clk_core]
+set scan_enable_net [port_net scan_en]
+
 # Place a group of spares around an anchor, one tie cell per group of gates
 # The flops are kept free of dont_touch, because the tree builder stops on a
-# dont_touch flop (ODB-0370) although their clock pins stay open.
+# dont_touch flop (ODB-0370).
 proc add_group {prefix x y gates flops tie_fanout} {
   set members {}
   for {set index 0} {$index < $flops} {incr index} {

@@ -71,8 +71,9 @@ result share [expr {$share >= $min_share}] \
     $spares [llength $flops] [llength $gates] $instances $share $min_share]
 
 # Check the ties and marks
-# Every input but the flop clock must hang on a net driven by a tie cell, gates
-# and ties must be dont_touch, and flops must not be.
+# Every gate input and every flop D must hang on a net driven by a tie cell,
+# gates and ties must be dont_touch, and flops must not be. A flop's clock,
+# scan enable and scan input belong to the tree and the chain.
 set loose {}
 foreach item [concat $flops $gates $ties] {
   set inst [lindex $item 0]
@@ -82,7 +83,10 @@ foreach item [concat $flops $gates $ties] {
   }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT" || [$mterm getName] == "CLK"} {
+    if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} {
+      continue
+    }
+    if {$is_flop && [$mterm getName] in {CLK SE SI}} {
       continue
     }
     set net [$iterm getNet]

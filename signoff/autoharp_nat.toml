@@ -50,3 +50,22 @@ reason = "address, write data and read data are held stable while the handshake 
 name = "core_ready"
 modes = ["func"]
 output_ns = [0.0, 0.333]
+
+# The scan ports are idle in the functional mode, where each chain's ports take
+# the budgets of their clock's interface: the header link for the core chains
+# and the AHB for the fabric chain.
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.333]
