@@ -75,3 +75,9 @@ set pnr_dont_use_exceptions {HB*xp67_ASAP7*}
 # The result store's flops take the name of the top-level net they drive.
 set loop_endpoint_patterns {u_tracker.t2_*_reg store_data*_reg}
 set loop_setup_uncertainty_ps [expr {25 + 120}]
+
+# Clock tree
+# The stray distance is about twice the radius of a leaf cluster.
+set cts_feed_buffer BUFx24_ASAP7_75t_L
+set cts_gate_cell ICGx4_ASAP7_75t_R
+set cts_stray_distance_um 50

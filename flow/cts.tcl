@@ -64,18 +64,41 @@ set root [sta::sta_to_db_inst [insert_buffer -net clk_core -buffer_cell BUFx24_A
 set root_net [[$root findITerm Y] getNet]
 puts "Placed [$root getName] driving [$root_net getName]"
 
+# Drive the spine from a buffer at the clock pin
+# The constraints give clk_core a BUFx2 driver, which took about 80 ps and left
+# a 150 ps slew at the root when it drove the spine wire itself.
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
+set feed_y [expr {(min($pin_y, [$core_box yMax]) - $dbu) / double($dbu)}]
+set feed [sta::sta_to_db_inst [insert_buffer -net clk_core -buffer_cell $cts_feed_buffer \
+  -location [list [expr {$pin_x / double($dbu)}] $feed_y] -buffer_name clk_core_feed -net_name clk_core_spine]]
+puts "Placed [$feed getName] at the clk_core pin"
+
+# Upsize the clock gates
+# With ICGx1 each gate took about 100 ps and left up to 260 ps of slew on its
+# gated net at SS, and the tree builder delayed the ungated tree to match.
+set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "Resized $gates clock gates to $cts_gate_cell"
+
 # Build the trees
-# The tree builder treats the clock gates as macro sinks and delays the ungated register tree
-# to meet the gated branches, with a chain of about ten BUFx16f below the root. That chain
-# sets most of the insertion delay.
+# The tree builder treats the clock gates as macro sinks and still delays the ungated
+# register tree below the root to meet the gated branches.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
-# Legalize the clock buffers with the root held at the junction
+# Legalize the clock buffers with the root and feed held in place
 $root setPlacementStatus FIRM
+$feed setPlacementStatus FIRM
 estimate_parasitics -placement
 detailed_placement
 $root setPlacementStatus PLACED
+$feed setPlacementStatus PLACED
 
 # Collect the leaves of the ungated clk_core tree
 # A leaf net drives register clock pins and no buffer, and is reached from the root through
@@ -110,9 +133,8 @@ while {[llength $pending]} {
 }
 puts "Found [llength $leaves] leaf nets on the clk_core register tree"
 
-# Hang each SRAM clock pin on the nearest leaf
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Find the leaf whose driver lies nearest to a point
+proc nearest_leaf {leaves x y} {
   set best ""
   set best_distance 0
   foreach net $leaves {
@@ -121,13 +143,55 @@ foreach iterm $sram_pins {
         continue
       }
       set box [[$driver getInst] getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
   }
+  return [list $best $best_distance]
+}
+
+# Move stray registers to the nearest leaf
+# Sink clustering left a few registers far from their leaf buffer, and the
+# wire gave one of them (u_key_table.bank_q[0]) 68 ps of clock slew at TT.
+set stray_limit [expr {$cts_stray_distance_um * $dbu}]
+set strays 0
+foreach net $leaves {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || [string match BUF* $master] || [string match INV* $master]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $stray_limit} {
+      continue
+    }
+    lassign [nearest_leaf $leaves $pin_x $pin_y] best best_distance
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr strays
+      puts [format "  %-50s to %-40s %6.1f um" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+}
+puts "Moved $strays stray registers"
+
+# Hang each SRAM clock pin on the nearest leaf
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] best best_distance
   $iterm connect $best
   puts [format "  %-50s on %-40s %6.1f um" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
