@@ -13,4 +13,5 @@ r01    fc8d4f3  synthesis      n/a        n/a       n/a         n/a       n/a  6
 r02    fc8d4f3  placement      -0.3       -0.3      not run     0         n/a  6,430       r02_first_placement.rst
 r03    e1788dd  placement      +8.3       0         not run     0         n/a  6,706       r03_tracker_loop.rst
 r04    fc8d4f3  global route   -36.2      -294      +4.3 SS     0         n/a  n/a         r04_first_clock_tree_and_route.rst
+r05    1eac39b  placement      +0.2       0         not run     0         n/a  6,723       r05_spare_clocks_and_scan_ports.rst
 =====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================

@@ -106,7 +106,7 @@ echo "scan shift: $(wc -l <"$work/dut_ports.svh") ports connected"
 lengths=$(awk '$1 ~ /^[0-9]+$/ { printf "+length%d=%d ", $1, $3 }' "$chain_report")
 stitched=$(awk '$1 ~ /^[0-9]+$/ { total += $3 } END { print total + 0 }' "$chain_report")
 held=$(grep -c '^held off the chains' "$chain_report" || true)
-scan_flops=$(awk '$1 ~ /^SDFHx[0-9]+_ASAP7_75t_/ && $2 !~ /^\\?spare_/ { count++ } END { print count + 0 }' "$work/netlist.v")
+scan_flops=$(awk '$1 ~ /^SDFHx[0-9]+_ASAP7_75t_/ { count++ } END { print count + 0 }' "$work/netlist.v")
 echo "scan shift: $scan_flops scan flops in the netlist, $stitched on chains, $held held off the chains"
 if ((scan_flops != stitched + held)); then
     echo "scan shift: FAIL, $((scan_flops - stitched - held)) scan flops are on no chain"
