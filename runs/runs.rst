@@ -14,4 +14,5 @@ r02    fc8d4f3  placement      -0.3       -0.3      not run     0         n/a  6
 r03    e1788dd  placement      +8.3       0         not run     0         n/a  6,706       r03_tracker_loop.rst
 r04    fc8d4f3  global route   -36.2      -294      +4.3 SS     0         n/a  n/a         r04_first_clock_tree_and_route.rst
 r05    1eac39b  placement      +0.2       0         not run     0         n/a  6,723       r05_spare_clocks_and_scan_ports.rst
+r06    c66a1ee  clock tree     +1.4       0         +0.6 FF     n/a       n/a  n/a         r06_clock_tree.rst
 =====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================

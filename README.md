@@ -10,33 +10,35 @@ with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
 
 ![Placed layout](doc/images/autoharp_nat_place.png)
 
-The picture shows run r02: key-table pairs west of the spine, record pairs east
+The picture shows the placement of run r02: key-table pairs west of the spine, record pairs east
 of it, the corridor between the macro rows and the power straps.
 
 ## Targets and results
 
-Figures come from commit fc8d4f3 unless a row says otherwise. Run names refer to
-`runs/`, and the bench figures to `signoff run --only bench`.
+Each figure names the run it comes from (records in `runs/`). Placement and
+clock-tree figures come from r05 and r06 (commits 1eac39b and c66a1ee), before
+routing, and are estimates with placement parasitics. The bench figures come from
+`signoff run --only bench,coverage,mutants` at commit 983314b.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 833 ps at SS | WNS -0.3 ps, ideal clocks | r02 placement | open until routed |
-| Fabric clock | 2.0 ns at SS | +673.9 ps, ideal clocks | r02 placement | open until routed |
-| Clock crossings | bounded at 833 ps | +4.3 ps on the register read across the handshake | r02 placement | open until routed |
+| Core clock | 833 ps at SS | +1.4 ps after the clock tree and its repair | r06 | open until routed |
+| Fabric clock | 2.0 ns at SS | met after the clock tree | r06 | open until routed |
 | Scan shift | 10 ns, both clocks | +1,873 ps on the synthesized netlist | r01 | open until routed |
-| Hold | 8 ps uncertainty, SS and FF | not run | | open |
+| Hold | 8 ps uncertainty, SS and FF | +6.2 ps at SS, +0.6 ps at FF after the clock tree | r06 | open until routed |
+| Tracker loop margin | 120 ps at SS | +123.4 ps placed, ideal clocks | r05 | open until routed |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
 | Latency | constant, at most 16 cycles | 13 cycles for every packet | bench `workload` | met on RTL |
-| Outline | 1.5:1, long side west to east | 284.7 x 189.8 um core, 1.500 | r02 | met |
-| Starting utilization | 53% of cells and macros over the core | 53.01% at the floorplan, 53.46% placed | r02 | met |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals limited to M2 to M7, supply pins on M9 | floorplan check | met at placement |
+| Outline | 1.5:1, long side west to east | 285.6 x 190.4 um core, 1.500 | r05 | met |
+| Starting utilization | 53% of cells and macros over the core | 53.02% at the floorplan, 53.70% placed | r05 | met |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals limited to M2 to M7, supply pins on M9 | floorplan check, r05 | met at placement |
 | SLVT share | at most 28% of cells | 0.3% | `scripts/slvt_share.tcl` on r02 | met at placement |
-| Placed cells | about 50,000 | 42,794 before the clock tree, hold repair and spares | r02 | estimate in r01 |
-| Tracker loop margin | 120 ps at SS | -0.3 ps | r02 | open |
+| Placed cells | about 50,000 | 45,385 placed, 49,495 after the clock tree | r05, r06 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square | 2.49%, every placeable square | `scripts/spare_density.tcl` on r05 | met at placement |
+| Port registers | within 41.7 ps of the mean clock arrival | 48.2 ps at one spare flop at a chain head, others within | `scripts/clock_report.tcl` on r06 | open |
 | Static IR drop | 2% per rail, 4 mW per SRAM | not run | | open |
-| Spare cells | 2% of instances, per 25 um square | not placed yet | | open |
-| Coverage | 90% of RTL lines and branches | 99.4% of lines, 99.3% of branches | `signoff --only coverage` at 1ddfa02 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `signoff --only mutants` at e1788dd | met |
+| Coverage | 90% of RTL lines and branches | 99.4% of lines, 99.3% of branches | `signoff --only coverage` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `signoff --only mutants` | met |
 | A1 metal-only respin | both changes signed off | not started | | open |
 
 ## What is closed and what is open
