@@ -90,12 +90,13 @@ The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the block's
 vertical M9 straps. The block uses M1 to M7 for signals and M8 and M9 for its own
 grid, so route nothing over it, and join your grid to its M9 straps.
 
-The block was analysed with a static IR drop of at most 2% on each rail (14 mV at
+The block is designed for a static IR drop of at most 2% on each rail (14 mV at
 0.70 V), from its M9 pins down to its cells, with 4 mW added to each of the sixteen
 SRAMs. The drops of the chip grid and of the block add. The block takes the whole 2%
 for itself, so the drop of your grid up to the block's pins must be budgeted on top.
 
-**Power at the workload: to be filled from runs/.**
+The power at the workload and the IR drop come from the sign-off run on the
+routed block, which is recorded in runs/.
 
 Modes and scan
 --------------

@@ -517,10 +517,12 @@ with a macro area of 16 x 1,404.5 = 22,472 um\ :sup:`2` (14 macros and
 19,663 um\ :sup:`2` with three ways). At 1.5:1 the core height is the square root of
 the area over 1.5 and the width is 1.5 times the height.
 
-**Standard-cell area: to be filled from runs/ (first synthesis).** The planning
-estimate is 7,000 um\ :sup:`2`, which gives a core of 55,600 um\ :sup:`2`,
-289 x 193 um, a corridor of 24.5 um and an east band of 45 um. The density of the
-placeable area, recorded beside the utilization, is then about 21%.
+The planning estimate of 7,000 um\ :sup:`2` of standard cells gave a core of
+55,600 um\ :sup:`2` (289 x 193 um). The first synthesis (run r01) gave
+6,183 um\ :sup:`2`, so the core came out at 54,056 um\ :sup:`2`, 284.7 x 189.8 um,
+with a corridor of 21.8 um. The netlist of run r05 has 6,354 um\ :sup:`2` at the
+floorplan and a core of 285.6 x 190.4 um. The density of the placeable area,
+recorded beside the utilization, is about 21%.
 
 The core must also hold both macro rows and a corridor of at least 14 um, so it is
 never less than 182 um high (273 um wide). Utilization sets the outline while the
