@@ -35,7 +35,9 @@ Figure                                    983314b (CI)      1eac39b (build/fix)
 early check                               FAIL              PARTIAL, all judged items pass
 placed cells                              45,370            45,385
 utilization                               53.70%            53.70%
-WNS at SS, ideal clocks                   +0.2 ps           +0.2 ps
+WNS at SS, ideal clocks, loop margin      +0.2 ps           +0.2 ps
+WNS at SS, ideal clocks, plain            not measured      +7.3 ps
+tracker loop paths at SS                  not measured      +123.4 ps
 core chain length                         1,079 to 1,080    1,090 to 1,091
 spare cells                               2.51%             2.49%
 ========================================  ================  ================

@@ -3,16 +3,21 @@ Autoharp-NAT runs
 
 Every run that decided something is listed here, failed ones too. Timing is at
 the SS corner in the ``func`` mode, with the constraints' 5% derates and 25 ps
-setup uncertainty. Until the clock tree exists, clocks are ideal. Area is
-standard cells without taps and macros.
+setup uncertainty. Until the clock tree exists, clocks are ideal. A figure marked
+with * comes from a stage whose repair saw the tracker loop with 120 ps of extra
+setup uncertainty (r04 from the trial scripts, r06 and r07 from the flow), so its
+worst slack may lie on a loop path that meets the plain constraints. The DRC
+column counts the detailed router's violations. Area is standard cells without
+taps and macros.
 
-=====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================
-Run    Commit   Stage reached  WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
-=====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================
-r01    fc8d4f3  synthesis      n/a        n/a       n/a         n/a       n/a  6,183       r01_first_synthesis.rst
-r02    fc8d4f3  placement      -0.3       -0.3      not run     0         n/a  6,430       r02_first_placement.rst
-r03    e1788dd  placement      +8.3       0         not run     0         n/a  6,706       r03_tracker_loop.rst
-r04    fc8d4f3  global route   -36.2      -294      +4.3 SS     0         n/a  n/a         r04_first_clock_tree_and_route.rst
-r05    1eac39b  placement      +0.2       0         not run     0         n/a  6,723       r05_spare_clocks_and_scan_ports.rst
-r06    c66a1ee  clock tree     +1.4       0         +0.6 FF     n/a       n/a  n/a         r06_clock_tree.rst
-=====  =======  =============  =========  ========  ==========  ========  ===  ==========  ======================================
+===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
+Run  Commit   Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
+r01  fc8d4f3  synthesis       n/a       n/a       n/a        n/a       n/a    6,183       r01_first_synthesis.rst
+r02  fc8d4f3  placement       -0.3      -0.3      not run    0         n/a    6,430       r02_first_placement.rst
+r03  e1788dd  placement       +8.3      0         not run    0         n/a    6,706       r03_tracker_loop.rst
+r04  fc8d4f3  global route    -36.2 *   -294 *    +4.3 SS    0         n/a    n/a         r04_first_clock_tree_and_route.rst
+r05  1eac39b  placement       +7.3      0         not run    0         n/a    6,723       r05_spare_clocks_and_scan_ports.rst
+r06  c66a1ee  clock tree      +1.4 *    0 *       +0.6 FF    n/a       n/a    n/a         r06_clock_tree.rst
+r07  19dd9ae  detailed route  -58.3 *   -397 *    -127.4 FF  0         8,388  n/a         r07_first_detailed_route.rst
+===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================

@@ -49,8 +49,14 @@ the mutant bars, the constraints of both modes, synthesis, the floorplan, the
 power grid, spare cells, scan stitching with its shift simulation, placement,
 and the floorplan, SLVT and four-state reset checks.
 
-Open: the tracker loop margin, the clock tree, routing, GDS, the hand-off views,
-the full sign-off run and the A1 respin.
+Open: routing closure, GDS, the hand-off views, the whole sign-off run, the RTL
+freeze and the A1 respin. The first detailed routing (r07) was stopped with 8,388
+violations, most of them on M2, and its routing-stage repair left hold at
+-127.4 ps at FF, so no routed database exists yet and the sign-off groups that need
+one (timing with extracted parasitics, layout, DRC and LVS) have not run. The
+tracker loop keeps 123.4 ps when placed, and one spare flop at a scan chain head
+lies 6.5 ps beyond the port-register skew limit after the clock tree. Each open
+item stands in `signoff/pending` with its figure. The block is not signed off.
 
 Four mutants survive within the bars. Inverting the test enable of the egress
 data clock gate only makes the gate transparent, which no port shows while the
@@ -76,7 +82,11 @@ coverage, mutants), the flow through placement, `signoff run --early` on the pla
 database and the floorplan check with its fault case, and prints a pass and
 fail count. The flow alone is `make synth`, `make floorplan`, `make pdn` and
 `make place`. A stage is redone only when the content of its inputs changes.
-`make model` runs the Murphi models (outside CI). `NUM_WAYS` (3 or 4, default 4)
+`make model` runs the Murphi models (outside CI). `make signoff` builds every
+stage to GDS and the hand-off views and then runs the whole `signoff` and the own
+checks (`scripts/run_own_checks.sh`). It takes hours and has not completed yet.
+The block is one flat level, so no flat-timing script across a hierarchy is
+needed. `NUM_WAYS` (3 or 4, default 4)
 sets the way count.
 
 ## Layout of the repository
