@@ -10,8 +10,8 @@ with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
 
 ![Placed layout](doc/images/autoharp_nat_place.png)
 
-The picture shows the placement of run r02: key-table pairs west of the spine, record pairs east
-of it, the corridor between the macro rows and the power straps.
+The picture shows the placement of run r05: key-table pairs west of the spine,
+record pairs east of it, the corridor between the macro rows and the power straps.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ routing, and are estimates with placement parasitics. The bench figures come fro
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 833 ps at SS | +1.4 ps after the clock tree and its repair | r06 | open until routed |
-| Fabric clock | 2.0 ns at SS | met after the clock tree | r06 | open until routed |
+| Core clock | 833 ps at SS | +1.4 ps after the clock tree and its repair, as repair sees it with the loop margin | r06 | open until routed |
+| Fabric clock | 2.0 ns at SS | no negative slack after the clock tree | r06 | open until routed |
 | Scan shift | 10 ns, both clocks | +1,873 ps on the synthesized netlist | r01 | open until routed |
 | Hold | 8 ps uncertainty, SS and FF | +6.2 ps at SS, +0.6 ps at FF after the clock tree | r06 | open until routed |
 | Tracker loop margin | 120 ps at SS | +123.4 ps placed, ideal clocks | r05 | open until routed |
