@@ -26,15 +26,23 @@ uncertainty, so those paths keep about 111 ps against the plain constraints::
        0* | ... | -140.454 | ... | u_ctrl.record_q\[11\]\[25\]_reg/D
     final | ... |   -8.978 | ... | store_data\[85\]_reg/D
 
-Hold repair found 1,381 violating endpoints, the worst at
-``u_ctrl``'s engine write data (``ct_eng_wdata[140]_reg/D``, -72.1 ps at FF), and
-had not finished when the session's time ran out.
+Hold repair found 1,381 violating endpoints, the worst at the engine's record
+write data (``ct_eng_wdata[140]_reg/D``, -72.1 ps at FF), and brought them to
+-4.2 ps as repair reports it against its 5 ps hold margin, with 0.5% more area::
+
+        0 | ... | -72.098 | -16222.853 | ct_eng_wdata[140]_reg/D
+    final | ... |  -4.169 |     -4.169 | bus_rdata[31]_reg/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+So the -127.4 ps of r07 came from that run's older tree and placement, not from
+a limit of hold repair. Timing after the incremental global route that follows
+the repair was not read.
 
 What it decides
 ---------------
 
 Derating M2 and M3 does not by itself make global routing show a problem, so the
 next detailed route also needs the two changes of r07 that reduce the real M2
-demand (no M2 follow-pin rails, a lower placement density target). The hold
-misses sit on register-to-register paths of the control unit next to gated
-branches of the tree. They are the next paths to read.
+demand (no M2 follow-pin rails, a lower placement density target). Hold repairs
+on the current tree, so the next full run starts from the placement of r05 and
+the tree of r06.

@@ -20,5 +20,5 @@ r04  fc8d4f3  global route    -36.2 *   -294 *    +4.3 SS    0         n/a    n/
 r05  1eac39b  placement       +7.3      0         not run    0         n/a    6,723       r05_spare_clocks_and_scan_ports.rst
 r06  c66a1ee  clock tree      +1.4 *    0 *       +0.6 FF    n/a       n/a    n/a         r06_clock_tree.rst
 r07  19dd9ae  detailed route  -58.3 *   -397 *    -127.4 FF  0         8,388  n/a         r07_first_detailed_route.rst
-r08  c66a1ee  global route    -9.0 *    -18.7 *   -72.1 FF   0         n/a    n/a         r08_global_route_trial.rst
+r08  c66a1ee  global route    -9.0 *    -18.7 *   -4.2 FF    0         n/a    n/a         r08_global_route_trial.rst
 ===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================

@@ -51,8 +51,9 @@ and the floorplan, SLVT and four-state reset checks.
 
 Open: routing closure, GDS, the hand-off views, the whole sign-off run, the RTL
 freeze and the A1 respin. The first detailed routing (r07) was stopped with 8,388
-violations, most of them on M2, and its routing-stage repair left hold at
--127.4 ps at FF, so no routed database exists yet and the sign-off groups that need
+violations, most of them on M2. On the current placement and tree, repair at
+global route reaches -9.0 ps of setup against the loop margin and -4.2 ps of hold
+at FF (r08), but no routed database exists yet and the sign-off groups that need
 one (timing with extracted parasitics, layout, DRC and LVS) have not run. The
 tracker loop keeps 123.4 ps when placed, and one spare flop at a scan chain head
 lies 6.5 ps beyond the port-register skew limit after the clock tree. Each open
