@@ -15,7 +15,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Place globally
-global_placement -timing_driven -routability_driven -density 0.60
+# The placeable area outside the macros is only about a quarter full, so a target density
+# of 0.50 spreads the corridor and the channels, where the macro pins pull the logic, and
+# eases the M2 pin access that stopped the first detailed route.
+global_placement -timing_driven -routability_driven -density 0.50
 
 # Run the passes that need cell locations
 # POST_GLOBAL_PLACE_TCL lists scripts such as scan stitching by location and spare cell insertion.

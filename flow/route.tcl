@@ -24,7 +24,11 @@ proc report_corner_slack {stage stream} {
 
 # Keep signals below the M8 and M9 power mesh
 set_routing_layers -signal M2-M7 -clock M2-M7
+# M2 and M3 carry the pin access and the short hops, so global routing derates them
+# further, which makes it spread those nets before the detailed router meets them.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 
 # Route globally
 # Overflow stops the run here, before the long detailed route.
@@ -51,6 +55,7 @@ if {[sta::worst_slack_scene SS max] < 0 || [sta::worst_slack_scene FF min] < 0 |
   close $stream
 }
 write_guides $build_dir/route.guide
+write_db $build_dir/6_1_grt.odb
 
 # Route in detail
 detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
