@@ -181,11 +181,37 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend port_x [list $chain [expr {[$box xMin] / double($dbu)}]]
 }
 set chain_order [lmap item [lsort -real -index 1 $port_x] {lindex $item 0}]
+
+# Keep spare flops off the chain ends
+# A chain's first and last flop are timed against the scan ports, whose budgets
+# assume a register clocked near the mean arrival, and a spare flop in a sparse
+# square sits on a long clock leaf. The first and the last functional flop in
+# chain order move to the ends, and the spares in between shift by one place.
+proc functional_ends {flops} {
+  foreach end {head tail} {
+    set names [lmap flop $flops {$flop getName}]
+    set functional [lsearch -all -not -glob $names spare_*]
+    if {[llength $functional] == 0} {
+      return $flops
+    }
+    if {$end == "head"} {
+      set from [lindex $functional 0]
+      set moved [lindex $flops $from]
+      set flops [linsert [lreplace $flops $from $from] 0 $moved]
+    } else {
+      set from [lindex $functional end]
+      set moved [lindex $flops $from]
+      set flops [linsert [lreplace $flops $from $from] end $moved]
+    }
+  }
+  return $flops
+}
+
 set chains {}
 foreach chain $chain_order strip $strips {
-  dict set chains $chain [region_order $strip]
+  dict set chains $chain [functional_ends [region_order $strip]]
 }
-dict set chains $fabric_chain [region_order $fabric_flops]
+dict set chains $fabric_chain [functional_ends [region_order $fabric_flops]]
 
 # Stitch each chain from scan_in through SI and QN to scan_out
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
