@@ -60,7 +60,7 @@ puts "Disconnected [llength $sram_pins] SRAM clock pins"
 # The wire from clk_core on the north edge runs straight down the spine to it.
 # insert_buffer appends a number to both names, so the root is kept by handle.
 set root [sta::sta_to_db_inst [insert_buffer -net clk_core -buffer_cell BUFx24_ASAP7_75t_L \
-  -location [list $junction_x $junction_y] -buffer_name clk_core_root -net_name clk_core_root]]
+  -location [list $junction_x $junction_y] -buffer_name clk_core_root_buffer -net_name clk_core_root]]
 set root_net [[$root findITerm Y] getNet]
 puts "Placed [$root getName] driving [$root_net getName]"
 
@@ -70,7 +70,7 @@ puts "Placed [$root getName] driving [$root_net getName]"
 lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
 set feed_y [expr {(min($pin_y, [$core_box yMax]) - $dbu) / double($dbu)}]
 set feed [sta::sta_to_db_inst [insert_buffer -net clk_core -buffer_cell $cts_feed_buffer \
-  -location [list [expr {$pin_x / double($dbu)}] $feed_y] -buffer_name clk_core_feed -net_name clk_core_spine]]
+  -location [list [expr {$pin_x / double($dbu)}] $feed_y] -buffer_name clk_core_feed_buffer -net_name clk_core_spine]]
 puts "Placed [$feed getName] at the clk_core pin"
 
 # Upsize the clock gates
