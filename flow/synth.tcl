@@ -112,7 +112,7 @@ yosys cd ..
 # Tie constants and buffer port feedthroughs
 hilomap -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 setundef -zero
-splitnets -ports
+splitnets
 insbuf -buf {*}$synth_buffer
 opt_clean -purge
 
