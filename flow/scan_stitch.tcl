@@ -8,7 +8,7 @@ set core_chains 8
 set fabric_chain 8
 set scan_band 3.0
 set scan_out_buffer BUFx2_ASAP7_75t_L
-set synchronizer_patterns {*sync_stage* *sync_ready_q*}
+set synchronizer_patterns {*sync_stage*}
 
 # Locate cells and drivers
 proc center {inst} {

@@ -10,24 +10,21 @@ module nat_reset_sync (
 
   logic sync_stage1_q;
   logic sync_stage2_q;
-  logic sync_ready_q;
 
-  // Ready has its own flop in parallel with stage 2. It rises on the same edge as
-  // the reset release but keeps core_ready off the loaded reset buffer tree.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       sync_stage1_q <= 1'b0;
       sync_stage2_q <= 1'b0;
-      sync_ready_q  <= 1'b0;
     end else begin
       sync_stage1_q <= 1'b1;
       sync_stage2_q <= sync_stage1_q;
-      sync_ready_q  <= sync_stage1_q;
     end
   end
 
   // Bypass in scan mode
+  // Ready is the second stage itself, because a flop of its own beside stage 2
+  // would make stage 1 feed two flops and break the synchronizer's structure.
   assign rst_sync_n = scan_mode ? rst_async_n : sync_stage2_q;
-  assign ready      = scan_mode ? rst_async_n : sync_ready_q;
+  assign ready      = scan_mode ? rst_async_n : sync_stage2_q;
 
 endmodule
