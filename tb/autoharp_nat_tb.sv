@@ -38,37 +38,75 @@ module autoharp_nat_tb;
 
   always @(core_ready_pin or posedge bus.clk_core) bus.core_ready <= core_ready_pin;
 
+  // Drive the design's inputs from copies made by processes of this module, in the same
+  // time step. Verilator evaluates netlist logic fed only by interface signals written from
+  // class code just once, at start-up, while it follows these copies. The clocks are
+  // written in this module already and stay on the interface.
+  logic         rst_core_n;
+  logic         rst_fabric_n;
+  logic         hdr_in_valid;
+  logic         hdr_in_first;
+  logic [255:0] hdr_in_data;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [8:0]   scan_in;
+
+  always begin rst_core_n = bus.rst_core_n; @(bus.rst_core_n); end
+  always begin rst_fabric_n = bus.rst_fabric_n; @(bus.rst_fabric_n); end
+  always begin hdr_in_valid = bus.hdr_in_valid; @(bus.hdr_in_valid); end
+  always begin hdr_in_first = bus.hdr_in_first; @(bus.hdr_in_first); end
+  always begin hdr_in_data = bus.hdr_in_data; @(bus.hdr_in_data); end
+  always begin ahb_hsel = bus.ahb_hsel; @(bus.ahb_hsel); end
+  always begin ahb_haddr = bus.ahb_haddr; @(bus.ahb_haddr); end
+  always begin ahb_htrans = bus.ahb_htrans; @(bus.ahb_htrans); end
+  always begin ahb_hwrite = bus.ahb_hwrite; @(bus.ahb_hwrite); end
+  always begin ahb_hsize = bus.ahb_hsize; @(bus.ahb_hsize); end
+  always begin ahb_hburst = bus.ahb_hburst; @(bus.ahb_hburst); end
+  always begin ahb_hprot = bus.ahb_hprot; @(bus.ahb_hprot); end
+  always begin ahb_hwdata = bus.ahb_hwdata; @(bus.ahb_hwdata); end
+  always begin scan_en = bus.scan_en; @(bus.scan_en); end
+  always begin scan_mode = bus.scan_mode; @(bus.scan_mode); end
+  always begin scan_in = bus.scan_in; @(bus.scan_in); end
+
   // Design
 
   autoharp_nat dut (
     .clk_core(bus.clk_core),
     .clk_fabric(bus.clk_fabric),
-    .rst_core_n(bus.rst_core_n),
-    .rst_fabric_n(bus.rst_fabric_n),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
     .core_ready(core_ready_pin),
-    .hdr_in_valid(bus.hdr_in_valid),
-    .hdr_in_first(bus.hdr_in_first),
-    .hdr_in_data(bus.hdr_in_data),
+    .hdr_in_valid(hdr_in_valid),
+    .hdr_in_first(hdr_in_first),
+    .hdr_in_data(hdr_in_data),
     .hdr_out_valid(bus.hdr_out_valid),
     .hdr_out_first(bus.hdr_out_first),
     .hdr_out_data(bus.hdr_out_data),
     .hdr_out_verdict(bus.hdr_out_verdict),
     .hdr_out_conn(bus.hdr_out_conn),
-    .ahb_hsel(bus.ahb_hsel),
-    .ahb_haddr(bus.ahb_haddr),
-    .ahb_htrans(bus.ahb_htrans),
-    .ahb_hwrite(bus.ahb_hwrite),
-    .ahb_hsize(bus.ahb_hsize),
-    .ahb_hburst(bus.ahb_hburst),
-    .ahb_hprot(bus.ahb_hprot),
-    .ahb_hwdata(bus.ahb_hwdata),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
     .ahb_hready(bus.ahb_hready),
     .ahb_hreadyout(bus.ahb_hreadyout),
     .ahb_hresp(bus.ahb_hresp),
     .ahb_hrdata(bus.ahb_hrdata),
-    .scan_en(bus.scan_en),
-    .scan_mode(bus.scan_mode),
-    .scan_in(bus.scan_in),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
     .scan_out(bus.scan_out)
   );
 
