@@ -36,14 +36,31 @@ modes = ["func"]
 reason = "asynchronous core reset, released through the two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.sync_stage2_q_reg"]
+modes = ["func"]
+reason = "the core's reset release reaches the fabric side only through the two-stage core_up synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.*", "u_ctrl.*"]
+from = ["bus_req_reg", "bus_ack_reg"]
 reason = "four-phase request and acknowledge between clk_fabric and clk_core, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.*", "u_ctrl.*"]
-reason = "address, write data and read data are held stable while the handshake is open"
+from = ["bus_addr[*]_reg", "bus_wdata[*]_reg", "bus_write_reg", "u_ctrl.key_number_reg"]
+reason = "address, write data and direction are held by the fabric side from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_rdata[*]_reg"]
+to = ["ahb_hrdata[*]_reg"]
+reason = "read data is held by the core side from the acknowledge until the request falls"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes word transfers only, so the byte address bits go unread, and it ignores burst type, protection and the SEQ/NONSEQ distinction"
 
 # core_ready shows the parser the core's reset release, so it takes the header link's output budget
 [[timing.port]]
