@@ -22,7 +22,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -67,6 +67,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/7_final.odb
 gds: $(BUILD_DIR)/7_final.gds
 handoff: $(BUILD_DIR)/handoff/$(DESIGN)_FF.lib
@@ -87,8 +88,16 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
 
+# Timing ECO on the routed database
+$(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
+
 # Final database, netlist and parasitics
-$(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb FORCE
+$(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final

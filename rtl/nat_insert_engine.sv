@@ -87,8 +87,8 @@ module nat_insert_engine #(
   logic [1:0]          excluded_q;
   logic [NUM_WAYS-1:0] slot_valid_q;
   logic [NUM_WAYS-1:0] slot_match_q;
-  logic [1:0]          path_way_q [PATH_LENGTH];
-  logic [8:0]          path_index_q [PATH_LENGTH];
+  logic [PATH_LENGTH-1:0][1:0] path_way_q;
+  logic [PATH_LENGTH-1:0][8:0] path_index_q;
   logic [3:0]          step_q;
   logic [1:0]          key0_way_q;
   logic [8:0]          key0_index_q;

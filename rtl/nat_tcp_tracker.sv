@@ -292,6 +292,9 @@ module nat_tcp_tracker (
   logic         t1_tcp;
   logic         t1_udp;
   logic         t1_tunnel;
+  // Keep the event and action codes as written. Recoded to one-hot by synthesis, they
+  // no longer match the RTL register by register, and the respin patches their decode.
+  (* fsm_encoding = "none" *)
   logic [2:0]   t1_event;
   logic         t1_syn_event;
   logic         t1_ack_flag;
@@ -447,6 +450,7 @@ module nat_tcp_tracker (
   logic         t2_tunnel;
   logic         t2_dir;
   logic         t2_newest;
+  (* fsm_encoding = "none" *)
   logic [1:0]   t2_action;
   logic [3:0]   t2_next_state;
   logic [1:0][3:0] t2_checks;
