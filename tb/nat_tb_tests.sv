@@ -108,21 +108,55 @@ class nat_tests;
 
   int busy_outcomes = 0;
 
+  // One CMD_STATUS read at a set delay after the CMD write, when not negative
+  int         early_read_delay = -1;
+  bit [31:0]  early_status;
+  longint     early_edge;
+
+  function void check_status(bit [31:0] status);
+    if (status[31:8] != 0 || status[3:1] != 0) fail($sformatf("CMD_STATUS reserved bits set: %h", status));
+    // a running command has no result yet, so the field keeps the one before
+    if (status[0] === 1'b1 && status[7:4] !== model.last_result)
+      fail($sformatf("CMD_STATUS reads result %0d while busy, the last command ended %0d", status[7:4],
+                     model.last_result));
+  endfunction
+
   task poll_command(output bit [31:0] status);
     int polls = 0;
     do begin
       reg_read(REG_CMD_STATUS, status);
-      if (status[31:8] != 0 || status[3:1] != 0) fail($sformatf("CMD_STATUS reserved bits set: %h", status));
-      // a running command has no result yet, so the field keeps the one before
-      if (status[0] === 1'b1 && status[7:4] !== model.last_result)
-        fail($sformatf("CMD_STATUS reads result %0d while busy, the last command ended %0d", status[7:4],
-                       model.last_result));
+      check_status(status);
       polls++;
       if (polls > 4000) begin
         fail("engine command never ends");
         break;
       end
     end while (status[0] !== 1'b0);
+  endtask
+
+  // Reads CMD_STATUS from the next fabric drive point and gives the core edge whose
+  // state the read returns. The request rises on the fabric edge after the address
+  // phase and passes two flops on clk_core, and the register is taken in the cycle
+  // after the second of them. The edge is -1 when a core edge falls in the same
+  // picosecond as the request edge, because either may then come first.
+  task timed_status_read(output bit [31:0] status, output longint edge_seen);
+    bit error;
+    fabric_step();
+    fork
+      ahb_read(REG_CMD_STATUS, status, error);
+      begin
+        realtime request_edge;
+        bit coincident;
+        repeat (2) @(posedge bus.clk_fabric);
+        request_edge = $realtime;
+        #0.01;
+        coincident = bus.last_core_edge > request_edge - 0.0005;
+        repeat (2) @(posedge bus.clk_core);
+        #0.01;
+        edge_seen = coincident ? -1 : bus.cycle;
+      end
+    join
+    if (error) fail("CMD_STATUS read got ERROR");
   endtask
 
   task engine_command(bit [2:0] op, output bit [3:0] result);
@@ -141,6 +175,13 @@ class nat_tests;
     end
     if (!model.reg_write(REG_CMD, {29'd0, op})) fail("command written while the model shows the engine busy");
     predicted = model.start_command(issue);
+    if (early_read_delay >= 0) begin
+      fabric_step(early_read_delay);
+      timed_status_read(early_status, early_edge);
+      check_status(early_status);
+      if (early_status[0] === 1'b0 && early_status[7:4] != predicted)
+        fail($sformatf("command %0d shows result %0d at its end, expected %0d", op, early_status[7:4], predicted));
+    end
     poll_command(status);
     result = status[7:4];
 
@@ -705,6 +746,75 @@ class nat_tests;
     check_counters();
   endtask
 
+  // DELETE ends 24 cycles after its last key table write. KEY1 probes at line rate
+  // show that write. A probe reads the key table at the end of its cycle 2 and the
+  // engine takes only edges without a lookup, so the write is on the edge between the
+  // reads of the last probe that hits and the first that misses. Each DELETE gets one
+  // CMD_STATUS read at another delay and phase, which sweeps the read across the end.
+  task delete_timing();
+    nat_conn c = new_conn(8'd17);
+    int last_busy = -1000;
+    int first_idle = 1000;
+
+    for (int step = 0; step < 30; step++) begin
+      longint arrivals [$];
+      bit [1:0] verdicts [$];
+      bit probing = 1'b1;
+      bit watching = 1'b1;
+      int first_miss = -1;
+      int offset;
+
+      install(c, c.seed_midstream());
+      fork
+        while (probing) send(make_beat0(c, 1), {8{$urandom}}, 2);
+        while (watching) begin
+          @(negedge bus.clk_core);
+          if (bus.hdr_out_valid === 1'b1 && bus.hdr_out_first === 1'b1) begin
+            arrivals.push_back(bus.cycle - LATENCY);
+            verdicts.push_back(bus.hdr_out_verdict);
+          end
+        end
+        begin
+          core_step(8 + step % 5);
+          early_read_delay = 5 + step / 5;
+          remove(c);
+          early_read_delay = -1;
+          core_step(4);
+          probing = 1'b0;
+          drain();
+          watching = 1'b0;
+        end
+      join
+
+      // Find the write from the probes
+      foreach (verdicts[i]) if (first_miss < 0 && verdicts[i] == MISS) first_miss = i;
+      if (first_miss < 1) begin
+        fail("DELETE probes show no change from hit to miss");
+        continue;
+      end
+      foreach (verdicts[i])
+        if (verdicts[i] != ((i < first_miss) ? FORWARD : MISS))
+          fail($sformatf("probe of cycle %0d has verdict %0d around the DELETE", arrivals[i], verdicts[i]));
+      if (arrivals[first_miss] - arrivals[first_miss - 1] != 2) begin
+        fail("DELETE probes are not at line rate across the write");
+        continue;
+      end
+      if (early_edge < 0) continue;
+
+      // Judge the read
+      offset = int'(early_edge - arrivals[first_miss] - 2);
+      if (offset < 24) begin
+        if (early_status[0] !== 1'b1) fail($sformatf("DELETE idle %0d cycles after its last key table write", offset));
+        else if (offset > last_busy) last_busy = offset;
+      end else begin
+        if (early_status[0] !== 1'b0) fail($sformatf("DELETE busy %0d cycles after its last key table write", offset));
+        else if (offset < first_idle) first_idle = offset;
+      end
+    end
+    $display("engine: DELETE seen busy %0d and idle %0d cycles after its last key table write", last_busy, first_idle);
+    if (last_busy < 18 || first_idle > 29) fail("the CMD_STATUS reads did not come close to the DELETE end");
+  endtask
+
   task test_engine();
     nat_conn x, y, z, p, q;
     bit [3:0] result;
@@ -834,6 +944,8 @@ class nat_tests;
       join
       drain();
     end
+
+    delete_timing();
     check_counters();
   endtask
 
