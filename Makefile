@@ -121,8 +121,10 @@ $(BUILD_DIR)/handoff/$(DESIGN)_FF.lib: $(BUILD_DIR)/handoff/$(DESIGN)_TT.lib
 	HANDOFF_CORNER=FF $(OPENROAD) -log $(LOG_DIR)/handoff_FF.log flow/handoff.tcl
 
 # Whole sign-off: the command, then the own checks
+# SIGNOFF_ARGS takes --record after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
 signoff: gds handoff spare-map
-	-signoff run signoff/$(DESIGN).toml -j $(THREADS) | tee $(BUILD_DIR)/signoff.log
+	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD_DIR)/signoff.log
 	scripts/run_own_checks.sh
 	@grep -q "^SIGNOFF PASS" $(BUILD_DIR)/signoff.log
 

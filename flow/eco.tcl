@@ -101,8 +101,9 @@ puts "ECO: $added cells added, $resized resized, [dict size $changed_nets] nets 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+write_db $build_dir/6_eco_drt.odb
 check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
