@@ -40,12 +40,13 @@ set stream [open $report w]
 report_corner_slack "global route" $stream
 close $stream
 
-# Repair timing on global-route parasitics
+# Repair setup on global-route parasitics
 # The incremental route takes in only the nets that the repair and legalization touched.
-if {[sta::worst_slack_scene SS max] < 0 || [sta::worst_slack_scene FF min] < 0 || [sta::worst_slack_scene SS min] < 0} {
+# Hold is left to the ECO stage on extracted parasitics, because hold repair here routes
+# each new buffer's net as it goes and ran for over 20 minutes on the scan paths.
+if {[sta::worst_slack_scene SS max] < 0} {
   global_route -start_incremental
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/reports/6_global_route_repair_congestion.rpt
