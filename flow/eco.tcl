@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 apply_loop_margin
 apply_platform_settings
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $build_dir/reports
 
 # Write worst slack at each corner to the log and the report

@@ -23,7 +23,9 @@ proc report_corner_slack {stage stream} {
 }
 
 # Keep signals below the M8 and M9 power mesh
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clocks stay on M4 and above, close to the M5 wire that the tree was built for. Routed
+# on M2 and M3 too, the tree read about 150 ps more skew at global route than when built.
+set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 and M3 carry the pin access and the short hops, so global routing derates them
 # further, which makes it spread those nets before the detailed router meets them.
 set_global_routing_layer_adjustment M2-M7 0.25
