@@ -35,6 +35,10 @@ proc extract_routed {} {
   }
 }
 
+# Estimate the nets that the repair changes from placement
+# Without it the repair builds their wires from global routes, which an ECO session lacks
+# (RSZ-0074). Every other net keeps its extracted parasitics, read after the estimate.
+estimate_parasitics -placement
 extract_routed
 set report $build_dir/reports/6_eco.rpt
 set stream [open $report w]

@@ -5,7 +5,7 @@ Every run that decided something is listed here, failed ones too. Timing is at
 the SS corner in the ``func`` mode, with the constraints' 5% derates and 25 ps
 setup uncertainty. Until the clock tree exists, clocks are ideal. A figure marked
 with * comes from a stage whose repair saw the tracker loop with 120 ps of extra
-setup uncertainty (r04 from the trial scripts, r06 and r07 from the flow), so its
+setup uncertainty (r04 from the trial scripts, the others from the flow), so its
 worst slack may lie on a loop path that meets the plain constraints. The DRC
 column counts the detailed router's violations. Area is standard cells without
 taps and macros.
@@ -21,4 +21,6 @@ r05  1eac39b  placement       +7.3      0         not run    0         n/a    6,
 r06  c66a1ee  clock tree      +1.4 *    0 *       +0.6 FF    n/a       n/a    n/a         r06_clock_tree.rst
 r07  19dd9ae  detailed route  -58.3 *   -397 *    -127.4 FF  0         8,388  n/a         r07_first_detailed_route.rst
 r08  c66a1ee  global route    -9.0 *    -18.7 *   -4.2 FF    0         n/a    n/a         r08_global_route_trial.rst
+r09  9607e40  global route    +0.1 *    0 *       -47.2 FF   0         n/a    6,762       r09_grid_and_density.rst
+r10  ad8e36b  detailed route  -67.9 *   -2,598 *  -66.2 FF   0         0      6,773       r10_first_clean_route.rst
 ===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
