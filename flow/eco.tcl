@@ -35,15 +35,17 @@ proc extract_routed {} {
   }
 }
 
-# Estimate the nets that the repair changes from placement
-# Without it the repair builds their wires from global routes, which an ECO session lacks
-# (RSZ-0074). Every other net keeps its extracted parasitics, read after the estimate.
-estimate_parasitics -placement
 extract_routed
 set report $build_dir/reports/6_eco.rpt
 set stream [open $report w]
 report_corner_slack "routed" $stream
 close $stream
+
+# Repair on placement estimates
+# The repair cannot mix extracted nets with estimated new ones (EST-0104), and without an
+# estimate it builds changed nets from global routes that an ECO session lacks (RSZ-0074).
+# The hold margin covers the gap between the estimate and the extracted wires.
+estimate_parasitics -placement
 
 # Note the cells and sizes before the repair
 set block [ord::get_db_block]
@@ -52,13 +54,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted parasitics
+# Repair and legalize
 # Existing cells are locked during legalization, so that only new and resized cells move
 # and the wires of every other net stay as routed.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]} {
