@@ -35,17 +35,16 @@ proc extract_routed {} {
   }
 }
 
-extract_routed
+# Repair on placement estimates
+# The repair cannot work on extracted parasitics in this session (EST-0104), and without
+# an estimate it builds changed nets from global routes that an ECO session lacks
+# (RSZ-0074). The hold margin covers the gap between the estimate and the extracted
+# wires, which are read once the ECO is routed.
+estimate_parasitics -placement
 set report $build_dir/reports/6_eco.rpt
 set stream [open $report w]
-report_corner_slack "routed" $stream
+report_corner_slack "estimated" $stream
 close $stream
-
-# Repair on placement estimates
-# The repair cannot mix extracted nets with estimated new ones (EST-0104), and without an
-# estimate it builds changed nets from global routes that an ECO session lacks (RSZ-0074).
-# The hold margin covers the gap between the estimate and the extracted wires.
-estimate_parasitics -placement
 
 # Note the cells and sizes before the repair
 set block [ord::get_db_block]
