@@ -35,16 +35,20 @@ proc extract_routed {} {
   }
 }
 
-# Repair on placement estimates
-# The repair cannot work on extracted parasitics in this session (EST-0104), and without
-# an estimate it builds changed nets from global routes that an ECO session lacks
-# (RSZ-0074). The hold margin covers the gap between the estimate and the extracted
-# wires, which are read once the ECO is routed.
-estimate_parasitics -placement
+# Read the extracted wires and route every net globally
+# The repair takes its changed nets' wires from global routes, so the session needs a global
+# route of the whole design (RSZ-0074 without it). A placement estimate cannot stand in on a
+# routed design (EST-0104).
+extract_routed
 set report $build_dir/reports/6_eco.rpt
 set stream [open $report w]
-report_corner_slack "estimated" $stream
+report_corner_slack "routed" $stream
 close $stream
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+remove_fillers
+global_route
 
 # Note the cells and sizes before the repair
 set block [ord::get_db_block]
@@ -56,10 +60,9 @@ foreach inst [$block getInsts] {
 # Repair and legalize
 # Existing cells are locked during legalization, so that only new and resized cells move
 # and the wires of every other net stay as routed.
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]} {
