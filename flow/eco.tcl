@@ -61,6 +61,16 @@ foreach inst [$block getInsts] {
 # Existing cells are locked during legalization, so that only new and resized cells move
 # and the wires of every other net stay as routed.
 global_route -start_incremental
+
+# Buffer the inputs and repair slew
+# Sign-off wants a buffer between every switching input and its logic. Case analysis holds
+# scan_en and scan_mode, which buffer_ports and repair_design would otherwise skip.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair setup and hold
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8
 foreach inst [$block getInsts] {
