@@ -17,6 +17,8 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.tcl flow/config.tcl
+# The stages read the functional constraints only; the scan shift constraints go to sign-off
+# and the hand-off views.
 SDC := $(SDC_FILE) $(SCAN_SDC_FILE)
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
@@ -39,7 +41,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 
 # Floorplan
 $(STAMP_DIR)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/floorplan.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/floorplan.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(LOG_DIR)
@@ -59,7 +61,7 @@ POST_GLOBAL_PLACE_TCL ?= flow/spares.tcl flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL
 
 $(STAMP_DIR)/place: $(BUILD_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)"
+	@$(STAMP) $@ $< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)"
 
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
@@ -74,7 +76,7 @@ handoff: $(BUILD_DIR)/handoff/$(DESIGN)_FF.lib
 
 # Clock tree
 $(STAMP_DIR)/cts: $(BUILD_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/cts.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/cts.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
 	@mkdir -p $(LOG_DIR)
@@ -82,7 +84,7 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
 
 # Routing
 $(STAMP_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/route.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
 	@mkdir -p $(LOG_DIR)
@@ -90,7 +92,7 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
 
 # Timing ECO on the routed database
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
@@ -98,7 +100,7 @@ $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 
 # Final database, netlist and parasitics
 $(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)

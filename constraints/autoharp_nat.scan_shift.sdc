@@ -14,6 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_mode hands the core reset to the tester past its synchronizer.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
+# Hold the core reset inactive
+# The tester keeps rst_core_n high while it shifts. With scan_mode it would otherwise reach
+# the core registers past the synchronizer as a plain data input.
+set_case_analysis 1 [get_ports rst_core_n]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -46,3 +51,15 @@ set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0 $fabric_outputs
 
+# Crossings from core to fabric
+# The tester drives the two clocks from separate pins with no fixed phase, and every
+# chain stays within one clock. Crossing paths keep the functional bound.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# Drop hold across the crossing, since the clocks have no fixed phase.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# Crossings from fabric to core
+# The same bound holds the other way.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# Drop hold across the crossing, since the clocks have no fixed phase.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
