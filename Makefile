@@ -91,6 +91,8 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
 	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
 
 # Timing ECO on the routed database
+# Not yet in the chain to GDS: on r11 its detailed route of the changed nets stopped at
+# 665,386 violations, so the final stage reads the routed database.
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -99,7 +101,7 @@ $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
 
 # Final database, netlist and parasitics
-$(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE
+$(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final
