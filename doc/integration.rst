@@ -119,8 +119,10 @@ runs/.
 Hand-off views
 --------------
 
-The views are written to ``build/autoharp_nat/handoff/`` by the last stage of the
-``make`` flow, after routing.
+The views are written to ``build/autoharp_nat/handoff/`` by ``make handoff``, after
+routing, one corner per OpenROAD session. The GDS is ``build/autoharp_nat/7_final.gds``.
+The block is not signed off yet: hold, the static IR drop and a grid DRC rule are
+still open, as the README lists, so treat the present views as preliminary.
 
 ===========  ======================================================================
 View         Contents

@@ -49,7 +49,7 @@ top.shapes(die_layer).insert(top.dbbox())
 counts = {"cells": 0, "macros": 0}
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes or name.startswith("TAPCELL"):
+    if name not in sizes or name.startswith(("TAPCELL", "FILLER")):
         continue
     kind = "macros" if name.startswith("fakeram") else "cells"
     layer = macro_layer if kind == "macros" else cell_layer
