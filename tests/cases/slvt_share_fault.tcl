@@ -13,6 +13,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [lsearch {CORE_WELLTAP CORE_SPACER} [$master getType]] >= 0} {
     continue
   }
+  # Spare cells are dont_touch and keep their masters
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour]} {
     continue
   }

@@ -6,66 +6,80 @@ connection in a four-way cuckoo key table, reads the connection record, checks t
 TCP window and state, rewrites addresses, ports, sequence and acknowledgement
 numbers with incremental checksum updates, and hands the header to the deparser
 with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
-1.2 GHz with sixteen 256x128 SRAMs, and it is not signed off yet.
+1.2 GHz with sixteen 256x128 SRAMs. It has been routed and taken through the whole
+sign-off once, and it is not signed off.
 
-![Placed layout](doc/images/autoharp_nat_place.png)
+![Routed layout](doc/images/autoharp_nat_final.png)
 
-The picture shows the placement of run r05: key-table pairs west of the spine,
-record pairs east of it, the corridor between the macro rows and the power straps.
+The picture shows the routed block of run r11 without its filler cells: key-table
+pairs west of the spine, record pairs east of it, the corridor between the macro rows
+and the power straps.
 
 ## Targets and results
 
-Each figure names the run it comes from (records in `runs/`). Placement and
-clock-tree figures come from r05 and r06 (commits 1eac39b and c66a1ee), before
-routing, and are estimates with placement parasitics. The bench figures come from
-`signoff run --only bench,coverage,mutants` at commit 983314b.
+The layout figures come from run r11: synthesis and placement at commit b03a196,
+routing at 600b5fc and the final views at a42c109. The sign-off figures come from the
+whole `signoff run` on that layout with the sources, constraints and configuration of
+commit a42c109, recorded in `runs/signoff.csv`. Its verdict was SIGNOFF FAIL (24
+checks passed; ir, drc, slack and electrical failed), and the four failed checks were
+listed in `signoff/pending` after it. Records are in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 833 ps at SS | +1.4 ps after the clock tree and its repair, as repair sees it with the loop margin | r06 | open until routed |
-| Fabric clock | 2.0 ns at SS | no negative slack after the clock tree | r06 | open until routed |
-| Scan shift | 10 ns, both clocks | +1,873 ps on the synthesized netlist | r01 | open until routed |
-| Hold | 8 ps uncertainty, SS and FF | +6.2 ps at SS, +0.6 ps at FF after the clock tree | r06 | open until routed |
-| Tracker loop margin | 120 ps at SS | +123.4 ps placed, ideal clocks | r05 | open until routed |
+| Core clock, setup | 833 ps, every corner | -33.2 ps at SS (17 endpoints), +151.6 ps at TT, +220.9 ps at FF | sign-off `slack`, r11 | open |
+| Fabric clock, setup | 2.0 ns | +509.3 ps at SS | sign-off `slack`, r11 | met |
+| Scan shift, setup | 10 ns, both clocks | +5.8 ps at SS (a crossing held to one core period), +192.6 ps at TT, +302.0 ps at FF | sign-off `slack`, r11 | met |
+| Hold | 8 ps uncertainty, both modes | -53.2 ps at SS, -57.7 ps at TT, -61.3 ps at FF (435 endpoints at FF), the same in both modes | sign-off `slack`, r11 | open |
+| Tracker loop margin | 120 ps at SS | 113.0 ps | `scripts/loop_margin.tcl`, r11 | open |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
-| Latency | constant, at most 16 cycles | 13 cycles for every packet | bench `workload` | met on RTL |
-| Outline | 1.5:1, long side west to east | 285.6 x 190.4 um core, 1.500 | r05 | met |
-| Starting utilization | 53% of cells and macros over the core | 53.02% at the floorplan, 53.70% placed | r05 | met |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals limited to M2 to M7, supply pins on M9 | floorplan check, r05 | met at placement |
-| SLVT share | at most 28% of cells | 0.3% | `scripts/slvt_share.tcl` on r02 | met at placement |
-| Placed cells | about 50,000 | 45,385 placed, 49,495 after the clock tree | r05, r06 | on target |
-| Spare cells | 2% of instances, a flop and four gates per 25 um square | 2.49%, every placeable square | `scripts/spare_density.tcl` on r05 | met at placement |
-| Port registers | within 41.7 ps of the mean clock arrival | 48.2 ps at one spare flop at a chain head, others within | `scripts/clock_report.tcl` on r06 | open |
-| Static IR drop | 2% per rail, 4 mW per SRAM | not run | | open |
-| Coverage | 90% of RTL lines and branches | 99.4% of lines, 99.3% of branches | `signoff --only coverage` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `signoff --only mutants` | met |
+| Latency | constant, at most 16 cycles | 13 cycles for every packet | bench, `scripts/latency_check.sh` | met on RTL |
+| Outline | 1.5:1, long side west to east | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | r11 | met |
+| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan, 54.9% routed (55.4% with the taps, as sign-off counts) | floorplan check, r11 | met |
+| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 543,702 um of wire | sign-off `routing`, r11 | met |
+| DRC | no marker | V1.S.3, 109 markers | sign-off `drc`, r11 | open |
+| LVS | every pin on its net | passes | sign-off `lvs`, r11 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 3.12% on VDD, 2.78% on VSS | sign-off `ir`, r11 | open |
+| Slew and port buffers | Liberty limits, a buffer at every port | 174 pins over 320 ps at SS, 73 inputs unbuffered | sign-off `electrical`, r11 | open |
+| Clocks | 60 ps clock-pin slew at TT, port registers near the mean arrival | met; insertion 425 ps at SS, skew 102 ps, port registers within 36.7 ps | sign-off `clocks`, r11 | met |
+| SLVT share | at most 28% of cells | 0.33% placed | `scripts/slvt_share.tcl`, r11 | met |
+| Placed cells | about 50,000 | 45,682 placed, 50,308 routed | r11 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%, every placeable square | `scripts/spare_density.tcl`, r11 | met |
+| Power | reported at the workload | 140.5 mW at TT (SRAMs 117.8 mW with 4 mW each added, clock 8.3 mW, leakage 2.1 mW) | sign-off `power`, r11 | reported |
+| Coverage | 90% of RTL lines and branches | 99.37% of lines, 99.29% of branches | sign-off `coverage` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 19 of 20 (95%) | sign-off `mutants` | met |
 | A1 metal-only respin | both changes signed off | not started | | open |
 
 ## What is closed and what is open
 
-Closed: the interface specification, the protocol models (`make model`), the
-RTL of every unit at full size, the reference model and the twelve bench runs,
-the mutant bars, the constraints of both modes, synthesis, the floorplan, the
-power grid, spare cells, scan stitching with its shift simulation, placement,
-and the floorplan, SLVT and four-state reset checks.
+Closed: the interface specification, the protocol models (`make model`), the RTL
+(frozen, see below), the reference model and the bench, coverage and mutants,
+the constraints of both modes, synthesis, the floorplan, spare cells, scan
+stitching with its shift simulation, placement, the clock tree, global and detailed
+routing to zero violations, GDS, LVS, and every own check but the loop margin. The
+hand-off views are written but preliminary. The sign-off groups function (bench, gatesim, coverage,
+mutants), logic (size, equiv, rtl, structure, crossings) and most of layout and
+timing pass on the routed block.
 
-Open: routing closure, GDS, the hand-off views, the whole sign-off run, the RTL
-freeze and the A1 respin. The first detailed routing (r07) was stopped with 8,388
-violations, most of them on M2. On the current placement and tree, repair at
-global route reaches -9.0 ps of setup against the loop margin and -4.2 ps of hold
-at FF (r08), but no routed database exists yet and the sign-off groups that need
-one (timing with extracted parasitics, layout, DRC and LVS) have not run. The
-tracker loop keeps 123.4 ps when placed, and one spare flop at a scan chain head
-lies 6.5 ps beyond the port-register skew limit after the clock tree. Each open
-item stands in `signoff/pending` with its figure. The block is not signed off.
+Open, each with its figure in `signoff/pending`: setup at SS and hold in both modes,
+slew and the input port buffers, the static IR drop, the V1.S.3 DRC markers at the
+grid's via stacks, and the tracker loop margin. The ECO stage that repairs setup,
+hold, slew and the port buffers on the routed database works up to its detailed
+route, which did not converge (r11), so the final views are built without it. The
+grid keeps its rails on M1 only, as planned. Together with the lower placement density
+it came with the clean detailed route, but it is the likely cause of both the IR drop
+and the V1.S.3 markers, which sit at its M1-to-M5 via stacks. The A1
+respin has not started. The block is not signed off.
 
-Four mutants survive within the bars. Inverting the test enable of the egress
-data clock gate only makes the gate transparent, which no port shows while the
-outputs hold their last beat anyway. Two mutants of the engine's post-write
-counter shorten DELETE's drain from 24 to 17 cycles, which no packet outcome
-shows at the block's speeds. The revisit check of the cuckoo search at its last
-step can never match, so that mutant is taken as equivalent by reasoning, not by
-proof. Each open sign-off item is listed in `signoff/pending` with its figure.
+RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+Three mutants survive within the bars. Inverting the test enable of the egress
+data clock gate makes the gate transparent, which shows at the ports only between a
+core reset and the first beat after it, where the interface leaves the outputs
+undefined. One mutant of the engine's post-write counter acts only while the core is
+in reset, and the count is always reloaded before it is read. The revisit check of the
+cuckoo search compares a path entry six places back, which never shares the current
+way, so that mutant is taken as equivalent by reasoning, not by proof.
 
 ## Using the repository
 
@@ -85,10 +99,12 @@ fail count. The flow alone is `make synth`, `make floorplan`, `make pdn` and
 `make place`. A stage is redone only when the content of its inputs changes.
 `make model` runs the Murphi models (outside CI). `make signoff` builds every
 stage to GDS and the hand-off views and then runs the whole `signoff` and the own
-checks (`scripts/run_own_checks.sh`). It takes hours and has not completed yet.
+checks (`scripts/run_own_checks.sh`, and with `--fault` each check on its bad
+input). It takes about three hours on eight threads, most of it in detailed routing
+(peak 19 GB). `make eco` runs the ECO stage on the routed database, which is not yet
+part of the chain. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The block is one flat level, so no flat-timing script across a hierarchy is
-needed. `NUM_WAYS` (3 or 4, default 4)
-sets the way count.
+needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
 
 ## Layout of the repository
 
