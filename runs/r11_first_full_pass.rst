@@ -62,6 +62,45 @@ views come from the routed database without the ECO.
 Sign-off
 --------
 
-See the README for the verdict and the figures of the whole run. A run with most
-groups on the same layout before the scan shift constraints were corrected is the
-source of the pre-ECO figures above.
+``signoff run signoff/autoharp_nat.toml -D build=... -j 8 --record`` on the final
+views, with the sources and constraints of commit a42c109 (the scan shift constraints
+already bound the crossings and hold the core reset, see below). 24 checks passed;
+``slack``, ``electrical``, ``ir`` and ``drc`` failed::
+
+    FAIL  electrical   6 of 13 items passed
+          slew/func/SS: 174 pins over; worst _67446_/B 0.4393 ns (at most 0.32)
+          port_buffers: 73 ports meet logic with no buffer or pad between
+    FAIL  slack        32 of 39 items passed
+    FAIL  ir           drop/VDD: 3.1157 % (at most 2), drop/VSS: 2.7779 %
+    FAIL  drc          rule/V1.S.3: 109 markers, stock blocks have none
+    SIGNOFF FAIL autoharp_nat (not signed off): 24 passed; failed: ir, drc, slack, electrical
+
+Worst slack by mode and corner (ps):
+
+============  ========  ========  ========  ========  ========  ========
+Mode          SS setup  TT setup  FF setup  SS hold   TT hold   FF hold
+============  ========  ========  ========  ========  ========  ========
+func          -33.2     +151.6    +220.9    -53.2     -57.7     -61.3
+scan_shift    +5.8      +192.6    +302.0    -53.2     -57.7     -61.3
+============  ========  ========  ========  ========  ========  ========
+
+Die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2),
+50,308 placed cells, 7,381 um2 of cells, 0 router violations, 543,702 um of wire,
+power 140.5 mW at TT. LVS, grid, routing, clocks, sdc, constrained, exceptions,
+gatesim (24 runs), equiv, rtl (27 of 28,866 points by random cycles), crossings,
+structure, coverage and mutants (28 of 30, 19 of 20) pass.
+
+A run of most groups on the same layout before the scan shift constraints were
+corrected also failed hold in scan_shift on the paths between the clocks (-303.8 ps at
+SS from bus_req_reg to the request synchronizer, 1,284 endpoints at FF) and removal
+from rst_core_n (-98.4 ps). Those constraints now bound the crossings as the functional
+ones do and hold the core reset inactive while shifting, and the misses are gone.
+
+The V1.S.3 markers lie on the M5 strap columns (x = 72.90, 78.30 um, a 5.4 um pitch),
+where the grid's M1-to-M5 via stacks meet signal vias. The IR drop peaks at (214.2,
+132.6) um. Both point at the grid with M1 rails only.
+
+Own checks (``scripts/run_own_checks.sh`` on the r11 databases): seven pass, and
+``loop_margin`` fails at 113.0 ps into ``store_data[161]_reg`` (margin 120 ps). In
+fault mode every check fails on its bad input as it should, once the SLVT fault case
+was changed to leave the dont_touch spare cells alone.
