@@ -21,8 +21,10 @@ role = "fast"
 ir_drop_pct = 2
 
 [power]
-# Each SRAM draws 4 mW on top of its Liberty power for the drop analysis.
-macro_mw = { fakeram_256x128 = 4.0 }
+# Each SRAM draws 4 mW in the drop analysis. The macro's Liberty already charges
+# 2.69 pJ a cycle on its clock pin and 129 uW of leakage, 3.36 mW at 1.2 GHz with
+# the clock running every cycle, so 0.7 mW is added to each instance.
+macro_mw = { fakeram_256x128 = 0.7 }
 
 [routing]
 top_layer = "M7"
@@ -88,3 +90,9 @@ min = 600.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# The outline at RTL freeze: die 289.926 x 194.670 um, from 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 56430
+max = 56450
