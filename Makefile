@@ -24,7 +24,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route eco final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -82,17 +82,25 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
 
-# Routing
-$(STAMP_DIR)/route: $(BUILD_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+# Global routing and its repair
+grt: $(BUILD_DIR)/6_1_grt.odb
+
+$(STAMP_DIR)/grt: $(BUILD_DIR)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/global_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(BUILD_DIR)/6_1_grt.odb: $(STAMP_DIR)/grt
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/global_route.tcl
+
+# Detailed routing and fill
+$(STAMP_DIR)/route: $(BUILD_DIR)/6_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/route.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
 
-# Timing ECO on the routed database
-# Not yet in the chain to GDS: on r11 its detailed route of the changed nets stopped at
-# 665,386 violations, so the final stage reads the routed database.
+# Timing and electrical ECO on the routed database
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -101,7 +109,7 @@ $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
 
 # Final database, netlist and parasitics
-$(STAMP_DIR)/final: $(BUILD_DIR)/6_route.odb FORCE
+$(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final

@@ -176,3 +176,69 @@ Second review
        and rises on the release edge. A header is accepted in a cycle with
        ``core_ready`` high, and a lone beat 1 is discarded.
      - bench ``reset_core``
+
+Review of the grid change and the respin
+----------------------------------------
+
+After the first routed layout (r11: 3.12% drop on VDD, 109 V1.S.3 markers and a tracker
+loop margin of 113 ps), the changed power grid and the A1 respin plan were reviewed once
+more against the requirements and the plan, with the r11 figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R13
+     - The liberal-mode flop is a spare scan flop and has no reset pin. On a gated leaf
+       beside the control decode, a write while the gate is closed is lost, and the
+       bit stays unknown through reset, so the verdict and the read-back are unknown
+       too. The respin may not move the flop's clock pin.
+     - high
+     - The spare flops of the control and tracker clusters are clocked from ungated
+       leaves that run during reset. The liberal bit is cleared through D from the
+       synchronized core reset, and the clear counts within the change's 30 gates.
+     - ``scripts/clock_report.tcl`` item ``spare_leaves``; A1 four-state reset
+       simulation; A1 bench run that writes the bit with the control registers'
+       gate closed
+   * - R14
+     - Both respin changes edit the tracker's verdict. Applied TIME_WAIT first, the
+       liberal change finds neither its patch context nor its nets on plain A0, so a
+       rejected TIME_WAIT change would force the liberal change to be redone, proved
+       and signed off again.
+     - high
+     - The liberal change is applied first and the TIME_WAIT change last. A0 with the
+       liberal change alone is a build of its own with its own equivalence proof and
+       sign-off.
+     - make target of the liberal-only build, its ``equiv`` and sign-off runs
+   * - R15
+     - A dropped out-of-window packet commits no state. If a liberal packet only
+       changes the verdict, a forwarded out-of-window RST closes both endpoints while
+       the tracker stays ESTABLISHED. If it commits, the liberal term joins the
+       TIME_WAIT term inside the loop, whose 120 ps reserve was sized for one term.
+     - medium
+     - The interface specification states what a liberal packet commits. The loop
+       reserve of A0 is set from trial runs of both ECO scripts on an earlier routed
+       database.
+     - bench runs of liberal mode with out-of-window data and RST; loop slack after
+       the trial ECOs
+   * - R16
+     - The drop peak of r11 lies over the north record pair at (214.2, 132.6) um,
+       where the macros draw through M7 at a 21.6 um pitch, M6 and M5 into their M4
+       pins. M2 rails carry none of that current, so they alone leave this node near
+       its r11 figure.
+     - medium
+     - The drop is budgeted by layer from the sign-off voltage maps, and the straps
+       over the macro pairs are strengthened where the map shows it.
+     - sign-off ``ir`` with the breakdown in the run record, before and after
+   * - R17
+     - A 0.27 um row holds 7.5 M2 tracks, so every second rail lies between two tracks
+       and blocks both. The rails take one M2 track in five, not one in seven.
+     - low
+     - The M2 global-route adjustment is derived from the blockage that the grid
+       makes.
+     - global-route congestion report of the first run with the new grid

@@ -54,3 +54,50 @@ proc apply_loop_margin {} {
     set_clock_uncertainty -setup $::loop_setup_uncertainty_ps $clock_pins
     puts "Loop margin: [llength $clock_pins] endpoints at $::loop_setup_uncertainty_ps ps setup uncertainty"
 }
+
+# Check that a buffer stands between every port and the logic
+# Clock ports are left to the tree, and unread inputs have nothing to buffer.
+proc check_port_buffers {} {
+    set block [ord::get_db_block]
+    set bare {}
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net == "NULL" || [$net getSigType] != "SIGNAL" || $name in {clk_core clk_fabric}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        set good [expr {[llength $iterms] == 1}]
+        foreach iterm $iterms {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set good 0
+            }
+        }
+        if {$good} {
+            incr buffered
+        } else {
+            lappend bare $name
+        }
+    }
+    puts "Port buffers: $buffered ports buffered, [llength $bare] bare"
+    if {[llength $bare] > 0} {
+        utl::error FLW 60 "ports without a buffer: [join [lrange $bare 0 19] {, }]"
+    }
+}
+
+# Derate the routing layers for global routing
+# M2 and M3 carry the pin access and the short hops, so they are derated further, which
+# spreads those nets before the detailed router meets them. The M2 rails already take a
+# quarter of the M2 capacity that global routing counts (one track in five, and a rail
+# between two tracks blocks both). r11, without them, left half of the M2 tracks to pin
+# access, so M2 keeps that reserve: (1 - 0.65) x 0.75 leaves about a quarter of the
+# tracks to global routes, where r11 gave it half.
+proc apply_routing_adjustments {} {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2 0.65
+    set_global_routing_layer_adjustment M3 0.4
+}

@@ -196,6 +196,151 @@ foreach iterm $sram_pins {
   puts [format "  %-50s on %-40s %6.1f um" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Order each scan chain by clock leaf
+# A scan link between two leaves, and worst between a gated and a free one, takes the
+# skew between them as hold, which moved by up to 50 ps from the tree to the extracted
+# wires in r11. Within each chain the flops of one leaf are brought together, with the
+# leaves in the order that their flops had in the stitcher's order and the first and last
+# flop kept, so that the chain ports and their budgets stay as they were.
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc chain_wire {flops} {
+  set wire 0.0
+  set previous {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {$previous != {}} {
+      set wire [expr {$wire + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    }
+    set previous $point
+  }
+  return [expr {$wire / $::dbu}]
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    if {[clock_net_name [lindex $flops $index]] ne [clock_net_name [lindex $flops [expr {$index - 1}]]]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set chain_stream [open $build_dir/reports/scan_chains_place.csv]
+gets $chain_stream
+set chains [dict create]
+while {[gets $chain_stream line] >= 0} {
+  lassign [split $line ,] chain position name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 21 "scan flop $name of chain $chain is not in the database"
+  }
+  dict lappend chains $chain $inst
+}
+close $chain_stream
+
+set order_stream [open $build_dir/reports/scan_chains.csv w]
+puts $order_stream "chain,position,instance"
+set summary_stream [open $build_dir/reports/scan_chains.rpt w]
+puts $summary_stream [format "%-5s %-10s %6s %9s %9s  %s" chain clock length inverting wire_um "first / last flop"]
+set reordered_nets {}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set flops [dict get $chains $chain]
+  set before [leaf_changes $flops]
+  set before_wire [chain_wire $flops]
+
+  # Group the inner flops by leaf, in the order of each leaf's mean position
+  set groups [dict create]
+  for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+    dict lappend groups [clock_net_name [lindex $flops $index]] $index
+  }
+  set ranked {}
+  dict for {leaf indices} $groups {
+    lappend ranked [list [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}] $indices]
+  }
+  set order [list [lindex $flops 0]]
+  foreach item [lsort -real -index 0 $ranked] {
+    foreach index [lindex $item 1] {
+      lappend order [lindex $flops $index]
+    }
+  }
+  if {[llength $flops] > 1} {
+    lappend order [lindex $flops end]
+  }
+
+  # Link each flop's scan input to the output of its new predecessor
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set flop [lindex $order $index]
+    set source_net [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    set si [$flop findITerm SI]
+    set old_net [$si getNet]
+    if {$old_net ne $source_net} {
+      $si disconnect
+      $si connect $source_net
+      lappend reordered_nets $old_net
+    }
+  }
+  set after [leaf_changes $order]
+  set wire [chain_wire $order]
+  puts [format "Scan chain %d: %d flops, %d leaf changes before, %d after, wire %.0f um before, %.0f after" \
+    $chain [llength $order] $before $after $before_wire $wire]
+
+  set position 0
+  foreach flop $order {
+    puts $order_stream "$chain,$position,[$flop getName]"
+    incr position
+  }
+  set clock [expr {[string match *fabric* [clock_net_name [lindex $order 0]]] ? "clk_fabric" : "clk_core"}]
+  puts $summary_stream [format "%-5d %-10s %6d %9s %9.0f  %s / %s" $chain $clock [llength $order] \
+    [expr {[llength $order] % 2 ? "yes" : "no"}] $wire [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $order_stream
+
+# Keep the stitcher's list of synchronizer flops held off the chains
+set place_stream [open $build_dir/reports/scan_chains_place.rpt]
+foreach line [split [read $place_stream] \n] {
+  if {[string match "held off the chains*" $line]} {
+    puts $summary_stream $line
+  }
+}
+close $place_stream
+close $summary_stream
+
+# Remove buffers left with no load by the new links
+set removed 0
+while {[llength $reordered_nets]} {
+  set net [lindex $reordered_nets 0]
+  set reordered_nets [lrange $reordered_nets 1 end]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend reordered_nets $input_net
+  }
+}
+puts "Removed $removed buffers that only fed old scan links"
+
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -224,10 +369,13 @@ foreach corner $corners {
   report_clock_latency -scenes $corner -digits 1
 }
 
-# Repair setup, then hold
-# Hold is repaired at every corner with 5 ps to spare, which mainly binds at FF.
+# Repair slew, setup and hold
+# Hold takes 20 ps to spare at every corner. In r11 the worst hold paths lost 36 to 50 ps
+# from here to the extracted wires, most of it on scan links between leaves, which the
+# ordering above removes. Global routing repairs again on its own wires.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 
 # Legalize the repair buffers
 detailed_placement

@@ -1,4 +1,4 @@
-# Autoharp-NAT timing ECO on the routed database
+# Autoharp-NAT ECO on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -9,6 +9,7 @@ read_sdc $::env(SDC_FILE)
 apply_loop_margin
 apply_platform_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
+apply_routing_adjustments
 file mkdir $build_dir/reports
 
 # Write worst slack at each corner to the log and the report
@@ -35,47 +36,37 @@ proc extract_routed {} {
   }
 }
 
-# Read the extracted wires and route every net globally
-# The repair takes its changed nets' wires from global routes, so the session needs a global
-# route of the whole design (RSZ-0074 without it). A placement estimate cannot stand in on a
-# routed design (EST-0104).
+# Read the extracted wires
 extract_routed
 set report $build_dir/reports/6_eco.rpt
 set stream [open $report w]
 report_corner_slack "routed" $stream
 close $stream
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-remove_fillers
-global_route
+report_check_types -max_slew -max_capacitance -violators >> $report
 
-# Note the cells and sizes before the repair
+# Note the cells, sizes and places before the repair
 set block [ord::get_db_block]
-set masters_before [dict create]
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair and legalize
-# Existing cells are locked during legalization, so that only new and resized cells move
-# and the wires of every other net stay as routed.
+# Repair on the extracted wires
+# Only the nets that the repair touches get new global routes, and every other net keeps
+# its guides and wires. A global route of the whole design here gave every net new guides
+# over its old wires in r11, and the detailed route then stood at 665,386 violations.
+remove_fillers
 global_route -start_incremental
-
-# Buffer the inputs and repair slew
-# Sign-off wants a buffer between every switching input and its logic. Case analysis holds
-# scan_en and scan_mode, which buffer_ports and repair_design would otherwise skip.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-buffer_ports -inputs
-repair_design
+repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# Repair setup and hold
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 5
+
+# Legalize the new and resized cells only
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] == [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -93,12 +84,15 @@ check_placement -verbose
 set changed_nets [dict create]
 set added 0
 set resized 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
+  if {![dict exists $before $name]} {
     incr added
-  } elseif {[dict get $masters_before $name] != [[$inst getMaster] getName]} {
+  } elseif {[lindex [dict get $before $name] 0] != [[$inst getMaster] getName]} {
     incr resized
+  } elseif {[lrange [dict get $before $name] 1 2] != [$inst getLocation]} {
+    incr moved
   } else {
     continue
   }
@@ -114,21 +108,26 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: $added cells added, $resized resized, [dict size $changed_nets] nets to route again"
+set summary "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets routed again"
+puts $summary
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
-write_db $build_dir/6_eco_drt.odb
+if {[dict size $changed_nets] > 0} {
+  detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+} else {
+  file copy -force $build_dir/reports/6_route_drc.rpt $build_dir/reports/6_eco_drc.rpt
+}
 check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+write_db $build_dir/6_eco.odb
 
 # Report slack on the new wires
-write_db $build_dir/6_eco.odb
 extract_routed
 set stream [open $report a]
-puts $stream "ECO: $added cells added, $resized resized, [dict size $changed_nets] nets routed again"
+puts $stream $summary
 report_corner_slack "after ECO" $stream
 close $stream
+report_check_types -max_slew -max_capacitance -violators >> $report

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 apply_platform_settings
@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 
 # Count the router's violations
 set violations 0
-set drc_report $build_dir/reports/6_route_drc.rpt
+set drc_report $build_dir/reports/6_eco_drc.rpt
 if {[file exists $drc_report]} {
   set drc_stream [open $drc_report]
   set violations [regexp -all -line {^\s*violation type} [read $drc_stream]]

@@ -35,10 +35,13 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set utilization 0.53
-set aspect 1.5
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_target * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+
+# Keep the outline of RTL freeze
+# The core was sized from the netlist's cell area at 53% utilization when the RTL froze.
+# It is now fixed, so that a later netlist change cannot move the outline.
+set core_width 285.606
+set core_height 190.350
 
 # Lay out the bands and pairs
 # The width left beside the pairs and the spine is shared 40 to 47 between the west band

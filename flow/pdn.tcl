@@ -12,11 +12,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# The rails are on M1 alone, as the plan asks: follow-pin rails on M2 would take an M2
-# track beside every row, where pin access is densest. M6 and M8 both run west to east,
-# so the sparse M7 straps are the only crossing between them.
+# Follow-pin rails on M1 and M2 are joined by V1 along every row, and the M2 rails reach the
+# M5 straps through via stacks. M6 and M8 both run west to east, so the sparse M7 straps
+# are the only crossing between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.7
@@ -26,7 +27,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 
 # Connect the core layers
 # The via pitches keep the V6 and V8 arrays at the spacing of the DRC deck, which is wider
 # than the spacing that pdngen takes from the LEF.
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}

@@ -29,12 +29,20 @@ if {[info exists ::env(POST_GLOBAL_PLACE_TCL)]} {
   }
 }
 
-# Repair slew, load and setup
-# Case analysis holds scan_en and scan_mode constant, and repair_design then leaves their
-# 8,700-pin nets unbuffered. Lift it for that repair only, so that the scan nets get a tree.
+# Buffer every port
+# The scan ports are joined by the stitcher above, so the buffers go in after it.
+# Case analysis holds scan_en and scan_mode constant, and buffer_ports and repair_design
+# would skip them, so it is lifted for both. repair_design then gives their 8,700-pin
+# nets a tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+check_port_buffers
+
+# Repair slew, load and setup
+# The slew margin keeps room for the longer routed wires, which r11 found 120 ps over the
+# 320 ps limit on pins that had passed here.
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 20
 

@@ -217,7 +217,7 @@ dict set chains $fabric_chain [functional_ends [region_order $fabric_flops]]
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
-set order_file [open $report_dir/scan_chains.csv w]
+set order_file [open $report_dir/scan_chains_place.csv w]
 puts $order_file "chain,position,instance"
 set summary {}
 set orphans {}
@@ -289,7 +289,7 @@ foreach net $orphans {
 global_connect
 
 # Report the chains
-set stream [open $report_dir/scan_chains.rpt w]
+set stream [open $report_dir/scan_chains_place.rpt w]
 set header [format "%-5s %-10s %6s %9s %9s  %s" chain clock length inverting wire_um "first / last flop"]
 puts $stream $header
 puts "Scan chains"

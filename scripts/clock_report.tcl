@@ -64,8 +64,13 @@ if {$fault} {
   if {!$status} {
     fail "fault the check passed the fault case"
   }
-  if {[lsort $caught] != {port_skew/FF/clk_core port_skew/SS/clk_core}} {
-    fail "fault the check did not name $moved in port_skew at SS and FF ([join $caught {, }])"
+  foreach line $results {
+    if {[regexp {^FAIL (spare_leaves/ctrl) } $line -> item]} {
+      lappend caught $item
+    }
+  }
+  if {[lsort $caught] != {port_skew/FF/clk_core port_skew/SS/clk_core spare_leaves/ctrl}} {
+    fail "fault the check did not name $moved in port_skew at SS and FF and the gated spare flop ([join $caught {, }])"
   }
   puts "PASS fault the check failed on [join [lsort $caught] {, }] at $moved as expected"
   exit 0
@@ -242,6 +247,58 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
         $worst $worst_register $bar $over $count]
     }
   }
+}
+
+# List the cluster spare flops with their leaves
+# A respin flop without a reset pin is cleared through D during reset, so the spare flops
+# beside the tracker and the control decode must sit on leaves that no clock gate stops.
+proc gate_on_path {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return "$master without an A pin"
+    }
+    set net [$input getNet]
+  }
+  return "no port within 32 stages"
+}
+set block [ord::get_db_block]
+puts "Cluster spare flops"
+puts [format "  %-28s %-40s %s" flop leaf gate]
+foreach cluster {tracker ctrl} {
+  set flops 0
+  set gated 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_${cluster}_flop_* [$inst getName]]} {
+      continue
+    }
+    incr flops
+    set net [[$inst findITerm CLK] getNet]
+    set leaf [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    set gate [expr {$net eq "NULL" ? "unclocked" : [gate_on_path $net]}]
+    if {$gate ne ""} {
+      incr gated
+    }
+    puts [format "  %-28s %-40s %s" [$inst getName] $leaf [expr {$gate eq "" ? "ungated" : $gate}]]
+  }
+  result spare_leaves/$cluster [expr {$flops >= 2 && $gated == 0}] \
+    "$flops spare flops, $gated behind a clock gate or unclocked"
 }
 
 puts "Clock pin slew is not measured here, because the flow has no typical corner"

@@ -13,9 +13,17 @@ if [[ ${1:-} == --fault ]]; then
     fault=1
     shift
 fi
-database=${1:-$BUILD_DIR/4_place.odb}
-chain_report=$BUILD_DIR/reports/scan_chains.rpt
-chain_order=$BUILD_DIR/reports/scan_chains.csv
+database=${1:-$BUILD_DIR/7_final.odb}
+
+# Take the chain order that belongs to the database
+# The clock tree stage orders each chain by clock leaf, so a placed database keeps the
+# order of the stitcher.
+chains=scan_chains
+if [[ $(basename "$database") == 4_place.odb ]]; then
+    chains=scan_chains_place
+fi
+chain_report=$BUILD_DIR/reports/$chains.rpt
+chain_order=$BUILD_DIR/reports/$chains.csv
 work=$BUILD_DIR/scan_sim
 if ((fault)); then
     work=$BUILD_DIR/scan_sim_fault

@@ -42,4 +42,20 @@ $clock_pin disconnect
 $clock_pin connect $clock_net
 puts "Moved the clock pin of [$register getName] to [$clock_net getName]"
 
+# Move a control cluster spare flop onto a gated leaf
+set gated_net ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    break
+  }
+}
+set spare [$block findInst spare_ctrl_flop_0]
+if {$gated_net eq "" || $spare eq "NULL"} {
+  utl::error FLW 13 "no clock gate or no spare_ctrl_flop_0 for the fault case"
+}
+[$spare findITerm CLK] disconnect
+[$spare findITerm CLK] connect $gated_net
+puts "Moved the clock pin of spare_ctrl_flop_0 to [$gated_net getName]"
+
 write_db $::env(FAULT_DB)
