@@ -1,0 +1,102 @@
+include = "signoff/autoharp_nat.limits.toml"
+design = "$build/src/design.json"
+patience = 3
+
+# A1 is A0 with the liberal window change and then the TIME_WAIT change, both made
+# with spare cells on the A0 routed database. scripts/apply_eco.sh writes the
+# patched RTL, reference model and bench to $build/src, with their design.json.
+[vars]
+build = "build/autoharp_nat_a1"
+base = "build/autoharp_nat"
+final = "7_final"
+
+# Netlist synthesized from the patched RTL, and the database after both ECO scripts
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
+
+# Metal-only change against the A0 database
+# The liberal window flop is a spare flop that A0 already clocks from a core leaf and
+# stitches into a chain, and the ECO scripts add, move and remove no cell, so
+# nothing is excepted.
+[frozen]
+start = "$base/$final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/autoharp_nat.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/autoharp_nat.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.sync_stage2_q_reg"]
+modes = ["func"]
+reason = "the core's reset release reaches the fabric side only through the two-stage core_up synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bus_req_reg", "bus_ack_reg"]
+reason = "four-phase request and acknowledge between clk_fabric and clk_core, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_addr[*]_reg", "bus_wdata[*]_reg", "bus_write_reg", "u_ctrl.key_number_reg"]
+reason = "address, write data and direction are held by the fabric side from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_rdata[*]_reg"]
+to = ["ahb_hrdata[*]_reg"]
+reason = "read data is held by the core side from the acknowledge until the request falls"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes word transfers only, so the byte address bits go unread, and it ignores burst type, protection and the SEQ/NONSEQ distinction"
+
+# core_ready shows the parser the core's reset release, so it takes the header link's output budget
+[[timing.port]]
+name = "core_ready"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+# The scan ports are idle in the functional mode, where each chain's ports take
+# the budgets of their clock's interface: the header link for the core chains
+# and the AHB for the fabric chain.
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.333]
