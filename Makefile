@@ -24,7 +24,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route eco final gds handoff signoff spare-map check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds handoff signoff spare-map spare-map-respin xor-base xor-base-fault check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -153,6 +153,21 @@ check-function:
 # Spare-cell map (instance, cell, location)
 spare-map: final
 	SPARE_MAP_DB=$(BUILD_DIR)/7_final.odb openroad -exit -no_init flow/spare_map.tcl
+
+# Respin builds on the A0 database: RESPIN=a1 (both changes) or liberal
+RESPIN ?= a1
+RESPIN_DIR := build/$(DESIGN)_$(RESPIN)
+
+# Spare-cell map of a respin, with the spares that its changes use
+spare-map-respin:
+	BUILD_DIR=$(RESPIN_DIR) SPARE_MAP_DB=$(RESPIN_DIR)/7_final.odb SPARE_MAP_USED=1 openroad -exit -no_init flow/spare_map.tcl
+
+# XOR of the respin's layers through M1 against A0, and its moved-cell fault case
+xor-base:
+	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $(BUILD_DIR)/7_final.gds $(RESPIN_DIR)/7_final.gds
+
+xor-base-fault:
+	$(PYTHON_EXE) scripts/xor_base_layers.py --fault --threads $(THREADS) $(BUILD_DIR)/7_final.gds
 
 # Layout pictures of the placed and the final block
 image: place
