@@ -5,6 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 CHECKS_DIR=${CHECKS_DIR:-build/checks}
 work=$CHECKS_DIR/xprop
+# A patched copy of the sources is checked with RTL_DIR and XPROP_TB set to its files
+rtl=${RTL_DIR:-rtl}
+bench=${XPROP_TB:-tests/xprop/xprop_reset_tb.sv}
 items="core_ready hdr_out_valid hdr_out_first hdr_out_verdict ahb_hreadyout ahb_hresp scan_out headers ahb"
 mkdir -p "$work"
 
@@ -19,7 +22,7 @@ simulate() {
   log=$2
   echo "Compiling $rtl_dir with iverilog -g2012"
   if ! iverilog -g2012 -o "$log.vvp" -s xprop_reset_tb "$rtl_dir"/*.sv \
-      sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv tests/xprop/xprop_reset_tb.sv >"$log.compile" 2>&1; then
+      sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv "$bench" >"$log.compile" 2>&1; then
     grep -v "sorry: constant selects" "$log.compile" | tail -10
     fail "compile $rtl_dir did not compile"
   fi
@@ -44,9 +47,11 @@ complete() {
 for tool in iverilog vvp; do
   command -v $tool >/dev/null 2>&1 || fail "tools $tool not found"
 done
+[ -d "$rtl" ] || fail "rtl folder $rtl not found"
+[ -f "$bench" ] || fail "testbench $bench not found"
 
 if [ "${1:-}" != "--fault" ]; then
-  simulate rtl "$work/xprop_reset.log"
+  simulate "$rtl" "$work/xprop_reset.log"
   complete "$work/xprop_reset.log" || fail "xprop_reset the log lacks an item or the final line"
   failed=$(failed_items "$work/xprop_reset.log")
   [ -z "$failed" ] || fail "xprop_reset failed on [ $failed]"
@@ -57,13 +62,13 @@ fi
 # Make the fault case from a copy of the RTL
 echo "Writing the fault case to $work/fault_rtl"
 rm -rf "$work/fault_rtl"
-cp -r rtl "$work/fault_rtl" || fail "fault the RTL could not be copied"
-sed -f tests/cases/xprop_reset_fault.sed rtl/nat_egress.sv >"$work/fault_rtl/nat_egress.sv" \
+cp -r "$rtl" "$work/fault_rtl" || fail "fault the RTL could not be copied"
+sed -f tests/cases/xprop_reset_fault.sed "$rtl/nat_egress.sv" >"$work/fault_rtl/nat_egress.sv" \
   || fail "fault tests/cases/xprop_reset_fault.sed did not apply"
-if cmp -s rtl/nat_egress.sv "$work/fault_rtl/nat_egress.sv"; then
+if cmp -s "$rtl/nat_egress.sv" "$work/fault_rtl/nat_egress.sv"; then
   fail "fault the sed case left nat_egress.sv unchanged"
 fi
-diff rtl/nat_egress.sv "$work/fault_rtl/nat_egress.sv"
+diff "$rtl/nat_egress.sv" "$work/fault_rtl/nat_egress.sv"
 
 # Run the check on the copy, which must fail on exactly the expected items
 simulate "$work/fault_rtl" "$work/xprop_fault.log"
