@@ -180,3 +180,27 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# A1 respin sources
+# The patches are applied to a copy, so that the frozen sources stay as they are.
+# TESTS picks bench runs, all those of design.json by default.
+ECO_DIR ?= $(BUILD_DIR)/eco
+LIBERAL_PATCHES := eco/liberal_mode.patch
+BENCH_DIR ?= $(BUILD_DIR)/bench
+TESTS ?= all
+export BENCH_DIR
+
+.PHONY: liberal-rtl liberal-bench liberal-xprop liberal-bench-fault
+
+liberal-rtl:
+	scripts/apply_eco.sh $(ECO_DIR)/liberal $(LIBERAL_PATCHES)
+
+liberal-bench: liberal-rtl
+	scripts/run_bench.sh --tree $(ECO_DIR)/liberal $(TESTS) liberal
+
+liberal-xprop: liberal-rtl
+	RTL_DIR=$(ECO_DIR)/liberal/rtl XPROP_TB=$(ECO_DIR)/liberal/tests/xprop/xprop_reset_tb.sv scripts/xprop_reset.sh
+
+# Show that the runs of the new behaviour fail on the A0 RTL
+liberal-bench-fault: liberal-rtl
+	scripts/run_bench.sh --tree $(ECO_DIR)/liberal --rtl rtl --expect-fail tracker ahb liberal
