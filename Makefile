@@ -182,25 +182,39 @@ clean:
 FORCE:
 
 # A1 respin sources
-# The patches are applied to a copy, so that the frozen sources stay as they are.
-# TESTS picks bench runs, all those of design.json by default.
+# The patches are applied in this order to a copy, so that the frozen sources stay
+# as they are. The build with the liberal-mode patch alone ships if the TIME_WAIT
+# change is not accepted. TESTS picks bench runs, all those of design.json by default.
 ECO_DIR ?= $(BUILD_DIR)/eco
 LIBERAL_PATCHES := eco/liberal_mode.patch
+A1_PATCHES := eco/liberal_mode.patch eco/time_wait_reopen.patch
 BENCH_DIR ?= $(BUILD_DIR)/bench
 TESTS ?= all
 export BENCH_DIR
 
-.PHONY: liberal-rtl liberal-bench liberal-xprop liberal-bench-fault
+.PHONY: liberal-rtl a1-rtl liberal-bench a1-bench liberal-xprop a1-xprop liberal-bench-fault a1-bench-fault
 
 liberal-rtl:
 	scripts/apply_eco.sh $(ECO_DIR)/liberal $(LIBERAL_PATCHES)
 
+a1-rtl:
+	scripts/apply_eco.sh $(ECO_DIR)/a1 $(A1_PATCHES)
+
 liberal-bench: liberal-rtl
 	scripts/run_bench.sh --tree $(ECO_DIR)/liberal $(TESTS) liberal
+
+a1-bench: a1-rtl
+	scripts/run_bench.sh --tree $(ECO_DIR)/a1 $(TESTS) liberal time_wait
 
 liberal-xprop: liberal-rtl
 	RTL_DIR=$(ECO_DIR)/liberal/rtl XPROP_TB=$(ECO_DIR)/liberal/tests/xprop/xprop_reset_tb.sv scripts/xprop_reset.sh
 
+a1-xprop: a1-rtl
+	RTL_DIR=$(ECO_DIR)/a1/rtl XPROP_TB=$(ECO_DIR)/a1/tests/xprop/xprop_reset_tb.sv scripts/xprop_reset.sh
+
 # Show that the runs of the new behaviour fail on the A0 RTL
 liberal-bench-fault: liberal-rtl
 	scripts/run_bench.sh --tree $(ECO_DIR)/liberal --rtl rtl --expect-fail tracker ahb liberal
+
+a1-bench-fault: a1-rtl
+	scripts/run_bench.sh --tree $(ECO_DIR)/a1 --rtl rtl --expect-fail tracker forwarding ahb liberal time_wait
