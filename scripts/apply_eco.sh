@@ -33,15 +33,16 @@ cp -r rtl model tb doc sim tests design.json "$out"/ || fail "copy the sources c
 : >"$out/.eco_patches"
 
 # Apply each patch in order
-# A hunk that needs fuzz is rejected, and a rejected hunk stops the script.
+# A hunk that needs fuzz is rejected, and a rejected hunk stops the script. Each
+# patch is tried first, so that a failed one leaves the copy as it was before it.
 for file in "$@"; do
   case $file in
     /*) path=$file ;;
     *) path=$root/$file ;;
   esac
   echo "Applying $file"
-  if ! output=$(cd "$out" && patch -p1 --no-backup-if-mismatch --fuzz=0 --forward --batch \
-      --reject-file=- -i "$path" 2>&1); then
+  options="-p1 --no-backup-if-mismatch --fuzz=0 --forward --batch --reject-file=- -i $path"
+  if ! output=$(cd "$out" && patch --dry-run $options 2>&1); then
     echo "$output"
     fail "patch $file did not apply cleanly to $out"
   fi
@@ -49,6 +50,7 @@ for file in "$@"; do
   if echo "$output" | grep -qi "fuzz"; then
     fail "patch $file needed fuzz"
   fi
+  (cd "$out" && patch --silent $options) || fail "patch $file failed after its dry run"
   echo "$file" >>"$out/.eco_patches"
 done
 echo "PASS apply_eco $# patches applied in $out"
