@@ -657,6 +657,13 @@ that uses at most 30 spare gates. Any RTL change is a patch, the database is pro
 equivalent to the patched RTL, and A1 is signed off again with the same limits. An
 XOR of A1's base layers against A0 must be clean.
 
+The RTL, model, bench and interface changes are ``eco/liberal_mode.patch`` and
+``eco/time_wait_reopen.patch``. ``make liberal-rtl`` applies the first and
+``make a1-rtl`` both, in that order, to a copy of the sources, and
+``make liberal-bench`` and ``make a1-bench`` run the bench on the copy. The liberal
+change comes first because both changes touch the tracker's verdict and the build
+with the liberal change alone ships if the TIME_WAIT change is rejected.
+
 SYN in TIME_WAIT
 ~~~~~~~~~~~~~~~~
 
@@ -669,6 +676,14 @@ selects RO from CLOSE to CLOSE or TIME_WAIT. It lands in the tracker loop, which
 why the loop keeps its slack margin and a spare cluster stands beside the
 next-state logic. This change waits on the customer's security review.
 
+In the netlist the change is a decode of an originator's SYN in TIME_WAIT from
+``u_tracker.t1_dir``, ``u_tracker.t1_event[2:0]`` and the state that T1 selects
+(``store_data[3:0]`` or ``u_tracker.t1_older[3:0]`` by
+``u_tracker.t1_newest_copy[0]``). It clears the D input of
+``u_tracker.t2_action[0]`` and sets that of ``u_tracker.t2_next_state[0]``. Mapped
+on the spare cell types, this takes 9 gates where the selected state is a net of the
+A0 netlist and 13 where its multiplexer is rebuilt.
+
 Liberal window mode
 ~~~~~~~~~~~~~~~~~~~
 
@@ -676,8 +691,22 @@ CTRL bit 2 selects liberal window mode. A packet that fails the window checks is
 handled as if it had passed them, so it is rewritten and forwarded, and it is still
 counted in DROP_WINDOW_CNT. The bit is a spare scan flop beside the control register
 decode, with gates for its write, its synchronous reset to 0 and its read-back. The
-verdict is gated in the tracker. The new flop is connected to the nearest
-``clk_core`` leaf and joins an existing core scan chain. In A0 the bit reads 0.
+new flop is connected to the nearest ungated ``clk_core`` leaf, which runs during
+reset, and joins an existing core scan chain. In A0 the bit reads 0.
+
+In the tracker the bit is ORed into the window result ahead of both the verdict and
+the commit select, so an out-of-window packet commits state and windows as an
+in-window packet does, and an out-of-window RST closes the tracked connection. The
+term therefore joins the TIME_WAIT term inside the loop. The drop counter keeps the
+window result without the bit. In the RTL the register is ``liberal_mode_q`` of
+``nat_ctrl`` (``liberal_mode_reg`` in the netlist, beside ``lookup_en_reg``), and
+its output ``liberal_mode`` enters ``nat_tcp_tracker``, where it forms
+``window_pass`` from ``in_window``. Mapped on the spare cell types, the control side
+takes 4 gates where the CTRL write and read selects of A0 can be reused and 15 where
+they are rebuilt from ``u_ctrl.req_sync``, ``u_ctrl.req_seen_low_q``, ``bus_ack``,
+``bus_write`` and ``bus_addr``. The tracker side takes 2 gates at an ``in_window``
+net and 6 when it is cut at the commit select and the D input of
+``track_verdict[1]``.
 
 Protocol models
 ---------------

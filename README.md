@@ -106,6 +106,14 @@ part of the chain. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
 
+The A1 changes to the RTL, model, bench and interface are patches in `eco/`, and the
+frozen sources stay as they are. `make liberal-rtl` applies the liberal-mode patch
+and `make a1-rtl` both patches to a copy under `$(BUILD_DIR)/eco`.
+`make liberal-bench` and `make a1-bench` run the bench on that copy (`TESTS=`
+picks runs), `make liberal-xprop` and `make a1-xprop` run the four-state reset
+check on it, and `make liberal-bench-fault` and `make a1-bench-fault` show the new
+runs failing on the A0 RTL. `scripts/run_bench.sh` runs the bench on any tree.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -117,6 +125,7 @@ needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
 | `models/` | Murphi models of the AHB handshake and the record pipeline |
 | `constraints/` | SDC of the `func` and `scan_shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | A1 patches of the RTL, model, bench and interface |
 | `scripts/` | own checks and small tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review table, integration notes |
