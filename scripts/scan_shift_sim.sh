@@ -54,7 +54,7 @@ fi
 grep '^Cutting' "$work/netlist.log" || true
 
 # Build cell models from the Liberty functions
-# Yosys leaves the clock gate out, so the project model of ICGx1 stands in for it.
+# Yosys leaves the clock gates out, so the project models of ICGx1 and ICGx4 stand in for them.
 if [[ ! -s $work/cells.v ]]; then
     echo "scan shift: building cell models from Liberty"
     libraries=()
@@ -124,7 +124,7 @@ fi
 # Compile and run
 echo "scan shift: compiling with Icarus"
 iverilog -g2012 -o "$work/scan_shift.vvp" -I "$work" -s scan_shift_tb \
-    tests/scan/scan_shift_tb.sv sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv \
+    tests/scan/scan_shift_tb.sv sim/ICGx1_ASAP7_75t_R.sv sim/ICGx4_ASAP7_75t_R.sv sim/fakeram_256x128.sv \
     "$work/cells.v" "$work/physical_cells.v" "$work/netlist.v" 2>&1 | grep -v -i 'warning' | head -20 || true
 if [[ ! -s $work/scan_shift.vvp ]]; then
     echo "scan shift: FAIL, the testbench did not compile"
