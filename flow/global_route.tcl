@@ -43,7 +43,7 @@ close $stream
 global_route -start_incremental
 repair_design -slew_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_global_route_design_congestion.rpt
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set stream [open $report a]
 report_corner_slack "after slew repair" $stream
@@ -57,7 +57,12 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_global_route_repair_congestion.rpt
+global_route -end_incremental -allow_congestion
+
+# Route every net again for the detailed router's guides
+# The incremental routes of the repaired nets left a few edges over capacity in the first
+# trial (GRT-0116), which a whole route clears. Overflow stops the run here.
+global_route -congestion_report_file $build_dir/reports/6_global_route_final_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set stream [open $report a]
 report_corner_slack "after repair" $stream
