@@ -57,12 +57,12 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion
-
-# Route every net again for the detailed router's guides
-# The incremental routes of the repaired nets left a few edges over capacity in the first
-# trial (GRT-0116), which a whole route clears. Overflow stops the run here.
-global_route -congestion_report_file $build_dir/reports/6_global_route_final_congestion.rpt -verbose
+# Keep the repaired routes for the detailed router
+# The incremental route may leave a few edges over capacity (GRT-0116 in r12), which the
+# detailed router clears. A whole route here would route every net afresh: in r13 it moved
+# the clock nets enough to take setup from +0.0 to -114.0 ps and hold at FF from +10.1 to
+# -25.8 ps after the repair.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_global_route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set stream [open $report a]
 report_corner_slack "after repair" $stream
