@@ -72,11 +72,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-detailed_placement
+# A locked neighbour can leave a new cell no legal site (DPL-0036 in a trial), and then
+# every cell may move, and the moved ones are routed again below.
+set legal [expr {![catch {detailed_placement}]}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "LOCKED" && ![$inst isBlock]} {
     $inst setPlacementStatus PLACED
   }
+}
+if {!$legal} {
+  detailed_placement
 }
 check_placement -verbose
 
@@ -103,16 +108,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route the nets of the cells beside them again as well
+# The detailed router rips up neighbours of a new cell and, in a trial, left some of them
+# open (DRT-0206, pins not visited). Nets with a pin within 3 um of a changed cell lose
+# their wires too and are routed again on their old guides.
+set halo [expr {3 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach window $boxes {
+    lassign $window x1 y1 x2 y2
+    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+          dict set changed_nets [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
 foreach net [dict values $changed_nets] {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set summary "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets routed again"
+set summary "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets routed again ($neighbours beside them)"
 puts $summary
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
 if {[dict size $changed_nets] > 0} {
   detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
 } else {
