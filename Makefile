@@ -24,7 +24,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route eco final gds handoff signoff spare-map spare-map-respin xor-base xor-base-fault check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds handoff handoff-sdc-fault handoff-timing handoff-timing-fault signoff spare-map spare-map-respin xor-base xor-base-fault check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -120,17 +120,57 @@ $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final
 $(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/7_final.def $@ > $(LOG_DIR)/7_gds.log 2>&1 || (tail -20 $(LOG_DIR)/7_gds.log; rm -f $@; false)
 
-# Hand-off views, one corner per session because a session with several
-# corners writes the slow clock-to-output into every view
-$(BUILD_DIR)/handoff/$(DESIGN)_SS.lib: $(BUILD_DIR)/7_final.odb flow/handoff.tcl $(SDC)
+# Hand-off views
+# BUILD_DIR may name a respin's folder (build/autoharp_nat_a1, build/autoharp_nat_liberal),
+# where the ECO scripts leave the final database, parasitics and GDS. Only the A0 folder
+# builds them with the stages above, so the views of a respin are written on every call.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+ifeq ($(BUILD_DIR),build/$(DESIGN))
+HANDOFF_DB := $(BUILD_DIR)/7_final.odb
+HANDOFF_GDS := $(BUILD_DIR)/7_final.gds
+else
+HANDOFF_DB := FORCE
+HANDOFF_GDS := FORCE
+endif
+
+handoff: $(HANDOFF_DIR)/$(DESIGN)_FF.lib $(HANDOFF_DIR)/$(DESIGN).scan_shift.sdc $(HANDOFF_DIR)/$(DESIGN).gds
+	scripts/handoff_sdc.sh
+
+# Stand-alone constraints of each mode, with the port budgets resolved on the final layout
+$(HANDOFF_DIR)/$(DESIGN).func.sdc: $(HANDOFF_DB) flow/handoff_sdc.tcl $(SDC_FILE)
 	@mkdir -p $(LOG_DIR)
+	HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) $(OPENROAD) -log $(LOG_DIR)/handoff_func.log flow/handoff_sdc.tcl
+
+$(HANDOFF_DIR)/$(DESIGN).scan_shift.sdc: $(HANDOFF_DB) flow/handoff_sdc.tcl $(SCAN_SDC_FILE)
+	@mkdir -p $(LOG_DIR)
+	HANDOFF_MODE=scan_shift HANDOFF_SDC=$(SCAN_SDC_FILE) $(OPENROAD) -log $(LOG_DIR)/handoff_scan_shift.log flow/handoff_sdc.tcl
+
+# Timing views, one corner per session because a session with several
+# corners writes the slow clock-to-output into every view
+$(HANDOFF_DIR)/$(DESIGN)_SS.lib: $(HANDOFF_DIR)/$(DESIGN).func.sdc flow/handoff.tcl
 	HANDOFF_CORNER=SS $(OPENROAD) -log $(LOG_DIR)/handoff_SS.log flow/handoff.tcl
 
-$(BUILD_DIR)/handoff/$(DESIGN)_TT.lib: $(BUILD_DIR)/handoff/$(DESIGN)_SS.lib
+$(HANDOFF_DIR)/$(DESIGN)_TT.lib: $(HANDOFF_DIR)/$(DESIGN)_SS.lib
 	HANDOFF_CORNER=TT $(OPENROAD) -log $(LOG_DIR)/handoff_TT.log flow/handoff.tcl
 
-$(BUILD_DIR)/handoff/$(DESIGN)_FF.lib: $(BUILD_DIR)/handoff/$(DESIGN)_TT.lib
+$(HANDOFF_DIR)/$(DESIGN)_FF.lib: $(HANDOFF_DIR)/$(DESIGN)_TT.lib
 	HANDOFF_CORNER=FF $(OPENROAD) -log $(LOG_DIR)/handoff_FF.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/7_final.gds $@
+
+# Show that the hand-off constraint check fails on constraints that source the helper
+handoff-sdc-fault:
+	scripts/handoff_sdc.sh --fault
+
+# Time the hand-off constraints against the source constraints, and the fault case
+# without reference pins
+handoff-timing: handoff
+	scripts/handoff_timing.sh
+
+handoff-timing-fault: handoff
+	scripts/handoff_timing.sh --fault
 
 # Whole sign-off: the command, then the own checks
 # SIGNOFF_ARGS takes --record after a change that moves the recorded figures.
@@ -187,7 +227,7 @@ image-final: final
 # Continuous integration: every step runs, and the summary counts the failures
 ci:
 	@passed=0; failed=0; \
-	for step in check-function check-early check-floorplan check-floorplan-fault; do \
+	for step in check-function check-early check-floorplan check-floorplan-fault handoff-sdc-fault; do \
 	  echo "ci: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \

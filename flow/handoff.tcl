@@ -21,14 +21,15 @@ read_liberty -corner $corner $macro_lib
 read_db $build_dir/7_final.odb
 read_spef -corner $corner $build_dir/7_final.spef
 
-# Read the constraints without input drivers
+# Read the hand-off constraints without input drivers
 # write_timing_model adds the driving cell of the clock port to every arc (about 25 ps),
-# so the view is written from a copy of the constraints without set_driving_cell.
-set ::clock_tree_built 1
-set stream [open $::env(SDC_FILE)]
+# so the view is written from a copy of the constraints without set_driving_cell. The copy
+# stays outside the hand-off folder, which holds only the views.
+set stream [open $handoff_dir/autoharp_nat.func.sdc]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $stream] ""]
 close $stream
-set model_sdc $handoff_dir/timing_model_$corner.sdc
+set model_sdc $build_dir/handoff_work/timing_model_$corner.sdc
+file mkdir [file dirname $model_sdc]
 set stream [open $model_sdc w]
 puts -nonewline $stream $constraints
 close $stream
@@ -39,9 +40,9 @@ puts "Writing the $corner timing view"
 write_timing_model -library_name autoharp_nat_$corner -cell_name autoharp_nat $handoff_dir/autoharp_nat_$corner.lib
 file copy -force $build_dir/7_final.spef $handoff_dir/autoharp_nat_$corner.spef
 
-# Write the abstract, the netlist and the constraints
+# Write the abstract and the netlist
 # These do not depend on the corner, and every session writes the same files.
-puts "Writing the abstract, netlist and constraints"
+puts "Writing the abstract and the netlist"
 write_abstract_lef -bloat_occupied_layers $handoff_dir/autoharp_nat.lef
 set physical_masters {}
 foreach lib [[ord::get_db] getLibs] {
@@ -52,6 +53,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_masters $handoff_dir/autoharp_nat.v
-foreach sdc_file [list $::env(SDC_FILE) $::env(SCAN_SDC_FILE)] {
-  file copy -force $sdc_file $handoff_dir/[file tail $sdc_file]
-}

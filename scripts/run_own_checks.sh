@@ -59,7 +59,7 @@ run_check() {
   record "$name" "${PIPESTATUS[0]}"
 }
 
-for name in xprop_reset slvt_share clock_report check_floorplan spare_density scan_shift_sim latency_check loop_margin; do
+for name in xprop_reset slvt_share clock_report check_floorplan spare_density scan_shift_sim latency_check loop_margin handoff_sdc handoff_timing; do
   run_check "$name"
 done
 

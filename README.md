@@ -94,9 +94,9 @@ The test command, which CI runs, is:
 
 It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the flow through placement, `signoff run --early` on the placed
-database and the floorplan check with its fault case, and prints a pass and
-fail count. The flow alone is `make synth`, `make floorplan`, `make pdn` and
-`make place`. A stage is redone only when the content of its inputs changes.
+database, the floorplan check with its fault case and the fault case of the
+hand-off constraint check, and prints a pass and fail count. The flow alone is
+`make synth`, `make floorplan`, `make pdn` and `make place`. A stage is redone only when the content of its inputs changes.
 `make model` runs the Murphi models (outside CI). `make signoff` builds every
 stage to GDS and the hand-off views and then runs the whole `signoff` and the own
 checks (`scripts/run_own_checks.sh`, and with `--fault` each check on its bad
@@ -105,6 +105,15 @@ input). It takes about three hours on eight threads, most of it in detailed rout
 part of the chain. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
+
+`make handoff` writes the hand-off views to `$(BUILD_DIR)/handoff`: the GDS, the
+LEF, Liberty and SPEF for each corner, the netlist and one SDC for each mode. The SDC
+is written by OpenSTA from the committed constraints on the final layout, so it
+stands alone, and `scripts/handoff_sdc.sh` checks that it sources nothing and names
+no path outside the folder. `make handoff-timing` compares the worst slack of the
+hand-off and the committed constraints at every corner. A respin's views are written
+with `BUILD_DIR=build/autoharp_nat_a1` (or `build/autoharp_nat_liberal`) from the
+final database, parasitics and GDS that its ECO scripts leave there.
 
 The A1 changes to the RTL, model, bench and interface are patches in `eco/`, and the
 frozen sources stay as they are. `make liberal-rtl` applies the liberal-mode patch
