@@ -6,8 +6,93 @@ between the parser on its west side and the deparser on its east side, with the 
 fabric to the north. The DPU places two copies, one per 400GbE port. The copies share
 no state, so they can share clocks and resets.
 
-The ports, the header link and the register map are given in the Autoharp-NAT
-interface. These notes cover what you need to place the block and connect it.
+The block comes in three builds with the same outline, pins, supply grid and timing
+constraints. They differ only in their metal above M1 and in two behaviours at the
+registers, as described in Revisions below.
+
+=======  ==============================  =========================================================
+Build    Folder                          Contents
+=======  ==============================  =========================================================
+A0       ``build/autoharp_nat``          the first tape-out
+liberal  ``build/autoharp_nat_liberal``  A0 with the liberal window mode, made with spare cells
+A1       ``build/autoharp_nat_a1``       A0 with the liberal window mode and the TIME_WAIT reopen
+=======  ==============================  =========================================================
+
+The liberal build ships in place of A1 if the TIME_WAIT change is not released. The
+ports, the header link and the register map are given in the Autoharp-NAT interface.
+These notes cover what you need to place the block and connect it.
+
+Outline
+-------
+
+==============  ========================  ==========================================
+Item            Size                      Derivation
+==============  ========================  ==========================================
+core            285.606 x 190.350 um      cells and macros at 53% utilization, 1.5:1
+margin          2.16 um on every side     room for the pins and their access
+die             289.926 x 194.670 um      core + 2 x 2.16 um, 56,440 um\ :sup:`2`
+==============  ========================  ==========================================
+
+The core was sized when the RTL froze and is fixed in the floorplan script, so every
+build has this outline. The long side runs west to east. Place the block unrotated,
+so that its west edge faces the parser. The block routes its signals on M2 to M7 and
+uses M8 and M9 for its own grid, so route nothing over it. The LEF view carries the routing
+obstructions.
+
+Pins
+----
+
+Every signal pin lies on the die edge. Positions are pin centres in um from the
+die's south-west corner, as placed by the floorplan script. The LEF view gives the
+exact shapes.
+
+=====  =====  =====  =========================================================  ===============
+Edge   Layer  Pins   Ports, in order from south to north or west to east        Position
+=====  =====  =====  =========================================================  ===============
+west   M4     259    ``hdr_in_data[0]`` to ``hdr_in_data[127]``                 y 3.52 to 95.87
+west   M4            ``hdr_in_valid``, ``hdr_in_first``, ``core_ready``         y 96.59 to 98.08
+west   M4            ``hdr_in_data[128]`` to ``hdr_in_data[255]``               y 98.80 to 191.15
+east   M4     269    ``hdr_out_data[0]`` to ``hdr_out_data[127]``               y 3.52 to 92.41
+east   M4            ``hdr_out_valid``, ``hdr_out_first``,                      y 93.13 to 101.53
+                     ``hdr_out_verdict[1:0]``, ``hdr_out_conn[8:0]``
+east   M4            ``hdr_out_data[128]`` to ``hdr_out_data[255]``             y 102.25 to 191.15
+north  M5     117    ``scan_en``, ``scan_mode``, ``scan_in[8:0]``,              x 4.04 to 37.88
+                     ``scan_out[8:0]``
+north  M5            ``rst_core_n``, ``clk_core``                               x 139.16, 142.19
+north  M5            ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,              x 244.76 to 285.66
+                     ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
+                     ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hready``,
+                     ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+north  M5            ``rst_fabric_n``, ``clk_fabric``                           x 286.09, 286.52
+=====  =====  =====  =========================================================  ===============
+
+Buses run in bit order, lowest bit first. The header pins are spread evenly over the
+core height, about 0.73 um apart on the west edge and 0.70 um on the east edge, and
+the control bits of each link sit at the corridor between the macro rows. The scan
+ports lie over the west band, ``clk_core`` and ``rst_core_n`` above the spine, where
+the clock tree starts, and the AHB ports over the east band, where the AHB front end
+sits. The south edge has no pins.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the block's
+vertical M9 straps, 13 of each net, which run over the whole core height (y 2.15 to
+192.52 um).
+
+=======  =====  ========  ========  ==================================================
+Net      Layer  Width     Pitch     Straps (x of the west edge)
+=======  =====  ========  ========  ==================================================
+``VSS``  M9     1.6 um    21.6 um   6.76 um, then every 21.6 um to 265.96 um
+``VDD``  M9     1.6 um    21.6 um   10.36 um, then every 21.6 um to 269.56 um
+=======  =====  ========  ========  ==================================================
+
+Each ``VDD`` strap lies 2.0 um east of a ``VSS`` strap. Join your grid to every
+strap. The block is designed for a static IR drop of at most 2% on each rail (14 mV
+at 0.70 V), from its M9 pins down to its cells, with an estimated 4 mW in each of the
+sixteen SRAMs. The drops of the chip grid and of the block add. The block takes the
+whole 2% for itself, so the drop of your grid up to the block's pins must be budgeted
+on top.
 
 Clocks
 ------
@@ -19,11 +104,10 @@ Clock             Frequency    Pin                           Logic
 ``clk_fabric``    500 MHz      north edge, north-east        AHB-Lite, asynchronous to ``clk_core``
 ================  ===========  ============================  ========================================
 
-The block was closed with a setup uncertainty of 25 ps on ``clk_core`` and 60 ps on
+The block is timed with a setup uncertainty of 25 ps on ``clk_core`` and 60 ps on
 ``clk_fabric``, and 8 ps for hold on both. Your clock jitter must fit inside these
-figures. Both clocks must run while either reset is asserted, because the core
-registers are reset synchronously. In the ``scan_shift`` mode both clocks run at
-100 MHz.
+figures. In the ``scan_shift`` mode both clocks run at 100 MHz with 60 ps of setup
+uncertainty.
 
 The block contains every synchronizer between its two clocks. Apart from
 ``rst_core_n``, each port belongs to one clock, so you need no synchronizer outside.
@@ -39,64 +123,67 @@ Reset               Assertion and release          Minimum width       Driven by
 ``rst_fabric_n``    synchronous to ``clk_fabric``  2 fabric cycles     AHB HRESETn
 ==================  =============================  ==================  ====================
 
-The two resets need no order. A fabric reset alone leaves the header path running.
-A core reset alone drops the packets in flight, and the AHB side answers every
-transfer with ERROR until it sees the core out of reset.
+Both clocks must run while either reset is asserted, because the core registers are
+reset synchronously. At power-up ``clk_fabric`` must also run for at least three
+cycles while ``rst_core_n`` is low, which clears the AHB handshake. The two resets
+need no order. A fabric reset alone leaves the header path running. A core reset
+alone drops the packets in flight, and the AHB side answers every transfer with ERROR
+until it sees the core out of reset.
 
-After you release ``rst_core_n``, wait for ``core_ready`` before you send a header.
-The release edge depends on where the pin rises relative to ``clk_core``, and only
-``core_ready`` shows it. For the next 256 cycles the key table is cleared and every
-packet is a MISS. The key table is empty after a core reset, so firmware must install
-every connection again. Engine commands written during the clear start when it ends.
+``rst_core_n`` is released through a two-stage synchronizer on ``clk_core``, so the
+core leaves reset on the second or third ``clk_core`` edge after the pin rises.
+``core_ready`` rises on that edge, so wait for it before you send a header. For the
+next 256 cycles the key table is cleared and every packet is a MISS. The key table is
+empty after a core reset, so firmware must install every connection again. The
+fabric side stops answering ERROR at most 4 ``clk_fabric`` cycles after
+``core_ready`` rises.
+
+``rst_fabric_n`` must be released on a ``clk_fabric`` edge, as AHB requires, because
+the block uses it as a synchronous reset. It is timed like the other AHB inputs.
 
 Port timing
 -----------
 
 The budgets below are the part of each clock period that lies outside the block.
-They count from the mean clock arrival at the block's port registers. Every header
-input goes straight into a register at the west edge, and every header output and
-``core_ready`` comes straight from a register.
+They count from the mean clock arrival at the block's registers. Every header input
+goes straight into a register at the west edge, and every header output and
+``core_ready`` comes straight from a register. The budgets assume that every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and that every output drives 4 fF, in both modes. A
+longer wire or a weaker driver at the chip level comes out of your side of the
+budget.
 
-=================  ==================================  ======  ==============  ==================
-Interface          Ports                               Edge    Clock           Budget outside
-=================  ==================================  ======  ==============  ==================
-header in          ``hdr_in_*``                        west    ``clk_core``    375 ps input
-ready              ``core_ready``                      west    ``clk_core``    333 ps output
-header out         ``hdr_out_*``                       east    ``clk_core``    333 ps output
-AHB-Lite           ``ahb_*``                           north   ``clk_fabric``  1.0 ns each way
-core reset         ``rst_core_n``                      north   asynchronous    1.0 ns input
-fabric reset       ``rst_fabric_n``                    north   ``clk_fabric``  1.0 ns input
-scan               ``scan_*``                          north   both, 10 ns     4.0 ns each way
-=================  ==================================  ======  ==============  ==================
+In the ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0 and have no budget.
 
-The scan budget applies in the ``scan_shift`` mode and the others in ``func``. The
-budgets assume that every input is driven by a ``BUFx2_ASAP7_75t_R`` and that every
-output drives 4 fF. A longer wire or a weaker driver at the chip level comes out of
-your side of the budget. ``rst_core_n`` may change at any time, because the block
-synchronizes its release.
+=================  ===================================  ==============  ======  ======
+Interface          Ports                                Clock           Input   Output
+=================  ===================================  ==============  ======  ======
+header in          ``hdr_in_*``                         ``clk_core``    375 ps
+header out         ``hdr_out_*``, ``core_ready``        ``clk_core``            333 ps
+AHB-Lite           ``ahb_*``, ``rst_fabric_n``          ``clk_fabric``  1.0 ns  1.0 ns
+core scan chains   ``scan_in[7:0]``, ``scan_out[7:0]``  ``clk_core``    375 ps  333 ps
+fabric scan chain  ``scan_in[8]``, ``scan_out[8]``      ``clk_fabric``  1.0 ns  1.0 ns
+=================  ===================================  ==============  ======  ======
 
-Pins
-----
+Every minimum delay is 0, so an input may change as early as the clock edge at the
+block's registers, and an output may change right after it. The scan ports take
+their clock's interface budgets in this mode, so that the first and last flop of a
+chain meet the functional period. ``rst_core_n`` has no input delay. It may change at any time, and inside the block its path to the reset
+synchronizer is held to 833 ps.
 
-The header inputs and ``core_ready`` are on the west edge, facing the parser. The
-header outputs are on the east edge, facing the deparser. Both buses are spread in bit
-order along their edges. The AHB, clock, reset and scan ports are on the north edge.
-The exact pin positions are in the LEF view.
+In the ``scan_shift`` mode ``scan_en``, ``scan_mode`` and ``rst_core_n`` are held at
+1, and every other port takes 4.0 ns each way of the 10 ns period.
 
-Power
------
+=================  =====================================================  ==============
+Ports              Members                                                Clock
+=================  =====================================================  ==============
+core ports         ``hdr_in_*``, ``hdr_out_*``, ``core_ready``,           ``clk_core``
+                   ``scan_in[7:0]``, ``scan_out[7:0]``
+fabric ports       ``ahb_*``, ``rst_fabric_n``, ``scan_in[8]``,           ``clk_fabric``
+                   ``scan_out[8]``
+=================  =====================================================  ==============
 
-The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the block's
-vertical M9 straps. The block uses M1 to M7 for signals and M8 and M9 for its own
-grid, so route nothing over it, and join your grid to its M9 straps.
-
-The block is designed for a static IR drop of at most 2% on each rail (14 mV at
-0.70 V), from its M9 pins down to its cells, with 4 mW added to each of the sixteen
-SRAMs. The drops of the chip grid and of the block add. The block takes the whole 2%
-for itself, so the drop of your grid up to the block's pins must be budgeted on top.
-
-The power at the workload and the IR drop come from the sign-off run on the
-routed block, which is recorded in runs/.
+In both modes each crossing between the clocks is bounded to 833 ps inside the block,
+and its hold check is cut. These bounds concern the block alone.
 
 Modes and scan
 --------------
@@ -108,44 +195,125 @@ Mode              ``scan_mode``  ``scan_en``  Use
 ``scan_shift``    1              1            shifting the chains, both clocks at 100 MHz
 ================  =============  ===========  ==============================================
 
-``scan_in[8:0]`` and ``scan_out[8:0]`` are the chain ends. Chains 0 to 7 hold the core
-flops and shift on ``clk_core``, and chain 8 holds the fabric flops and shifts on
-``clk_fabric``. The synchronizer flops are on no chain. In ``scan_mode`` the core reset
-synchronizer is bypassed, so your tester drives the core reset directly from
-``rst_core_n``. The scan flops have only an inverted output, so a chain can invert its
-data. Each chain's length and polarity are reported by the scan shift simulation in
-runs/.
+Chain *i* shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 hold the core
+flops and chain 8 the fabric flops.
+
+=====  ==============  =====  ========
+Chain  Clock           Flops  Inverts
+=====  ==============  =====  ========
+0      ``clk_core``    1,090  no
+1      ``clk_core``    1,090  no
+2      ``clk_core``    1,090  no
+3      ``clk_core``    1,090  no
+4      ``clk_core``    1,090  no
+5      ``clk_core``    1,090  no
+6      ``clk_core``    1,089  yes
+7      ``clk_core``    1,089  yes
+8      ``clk_fabric``  94     no
+=====  ==============  =====  ========
+
+The scan flops have only an inverted output, so a chain with an odd number of flops
+inverts the data that it shifts. The chains are stitched by location after global
+placement and then reordered by clock leaf after the clock tree, with their first
+and last flops kept. The order of every flop is written to
+``reports/scan_chains.csv`` in the build folder. The synchronizer flops are on no
+chain. In ``scan_mode`` the core reset synchronizer is bypassed, so your tester drives
+the core reset directly from ``rst_core_n``. The spare flops are on the chains in
+every build, so the liberal window flop of A1 changes no chain length.
+
+Spare cells
+-----------
+
+The spare cells of every build are listed in a spare-cell map, one row per cell with
+its instance name, cell and centre in um. The clusters beside the tracker and the
+control register decode are named ``spare_tracker_*`` and ``spare_ctrl_*``, and the
+cells of each 25 um square ``spare_square_*``.
+
+===========  ===============================================  ==============================================
+Build        Command                                          Map
+===========  ===============================================  ==============================================
+A0           ``make spare-map``                               ``build/autoharp_nat/reports/spare_cells.csv``
+A1           ``make spare-map-respin RESPIN=a1``              ``build/autoharp_nat_a1/reports/spare_cells.csv``
+liberal      ``make spare-map-respin RESPIN=liberal``         ``build/autoharp_nat_liberal/reports/spare_cells.csv``
+===========  ===============================================  ==============================================
+
+The map of a respin adds the state of each spare (``spare``, ``used`` or ``tie``) and,
+for a used one, the nets that its pins now reach.
+
+Revisions
+---------
+
+A1 and the liberal build are metal-only changes of A0. Every layer up to and
+including M1 is unchanged, and no cell is added, moved or resized. The ports, pin
+positions, outline, supply straps, clock tree, scan chains and timing constraints are
+those of A0, so the hand-off constraints and the notes above hold for all three.
+
+====================================  ================  =====================  =====================
+Behaviour                             A0                liberal                A1
+====================================  ================  =====================  =====================
+CTRL bit 2                            reads 0, ignores  LIBERAL, reset 0       LIBERAL, reset 0
+                                      writes
+out-of-window packet, LIBERAL clear   DROP_WINDOW       DROP_WINDOW            DROP_WINDOW
+out-of-window packet, LIBERAL set     (no such bit)     FORWARD, rewritten     FORWARD, rewritten
+DROP_WINDOW_CNT counts                DROP_WINDOW       packets that fail the  packets that fail the
+                                      packets           window checks          window checks
+SYN of the originator in TIME_WAIT    DROP_STATE        DROP_STATE             FORWARD, reopens the
+                                                                               connection
+====================================  ================  =====================  =====================
+
+The reset value of CTRL is 0x0000_0001 in every build, so firmware written
+for A0 runs unchanged as long as it writes 0 to CTRL bit 2. The exact rules,
+including what a forwarded out-of-window packet commits and how a reopened
+connection learns its windows, are in the Autoharp-NAT interface as the A1 patches
+change it (sections TCP tracking and Registers).
 
 Hand-off views
 --------------
 
-The views are written to ``build/autoharp_nat/handoff/`` by ``make handoff``, after
-routing, one corner per OpenROAD session. The GDS is ``build/autoharp_nat/7_final.gds``.
-The block is not signed off yet: hold, the static IR drop and a grid DRC rule are
-still open, as the README lists, so treat the present views as preliminary.
+``make handoff`` writes the views of A0 to ``build/autoharp_nat/handoff/``. For a
+respin, name its folder, as in ``make handoff BUILD_DIR=build/autoharp_nat_a1``. The
+folder must already hold the respin's ``7_final.odb``, ``7_final.spef`` and
+``7_final.gds``, which its ECO scripts write, and the views are then written afresh
+on every call.
 
-===========  ======================================================================
-View         Contents
-===========  ======================================================================
-GDS          the full layout
-LEF          outline, pins and routing obstructions
-Liberty      a timing model for each corner (SS, TT and FF)
-netlist      the final Verilog netlist, scan and spare cells included
-SPEF         the extracted parasitics for each corner
-SDC          the constraints of the ``func`` and ``scan_shift`` modes
-===========  ======================================================================
+================================  ==========================================================
+File                              Contents
+================================  ==========================================================
+``autoharp_nat.gds``              the full layout
+``autoharp_nat.lef``              outline, pins and routing obstructions
+``autoharp_nat_CORNER.lib``       a timing model for each corner (SS, TT and FF)
+``autoharp_nat.v``                the final Verilog netlist, scan and spare cells included
+``autoharp_nat_CORNER.spef``      the extracted parasitics for each corner
+``autoharp_nat.MODE.sdc``         the constraints of each mode (``func``, ``scan_shift``)
+================================  ==========================================================
+
+The constraints stand alone. They are written by OpenSTA's ``write_sdc`` from the
+committed constraints on the final layout, so every value is a number and they read
+no other file. Each port delay names its reference register with ``-reference_pin``,
+a clock pin of the hand-off netlist, because the mean clock arrival differs between
+corners and one register serves all three. The header of each file lists the mean
+arrivals and the reference registers. ``write_sdc`` keeps no comments, so the reasons
+for the case analysis and the exceptions are given in the committed constraints and
+summarized in Port timing above. ``make handoff`` ends with a check that fails when a
+hand-off constraint file sources a file, reads a Tcl variable, uses a command that is
+not SDC or names a path outside the hand-off folder. ``make handoff-timing`` times the
+committed and the hand-off constraints on the final layout and compares the worst
+setup and hold slack of each corner, overall, from the inputs and to the outputs.
+
+The block is not signed off yet, and the README lists what is still open, so treat
+the present views as preliminary. The views of A1 and of the liberal build can be
+written only once their ECO scripts have built them.
 
 Known limitations
 -----------------
 
-* The platform gives the SRAMs a typical view only, so every SRAM timing and power
-  figure, in these views too, is an estimate. Timing derates the macros by 10%, and
-  the IR analysis assumes 4 mW for each.
+* The platform gives the SRAMs a typical view only, which is used at every corner
+  with a derate of 10%. Every figure that includes an SRAM's timing or power is
+  therefore an estimate: the arcs of the Liberty views at SS and FF that pass through
+  a macro, the power and the IR drop, which assume 4 mW for each SRAM.
 * The Liberty views are timing models. Hold across the block boundary is best
-  checked flat, with the netlist and the SPEF of each corner.
+  checked flat, with the netlist, the constraints and the SPEF of each corner.
 * The connection record memory is not cleared by a reset. Its contents are never
   used before an INSERT has written them.
 * Under sustained traffic on one row of the connection table, an engine command that
   needs the tracker's columns can end with BUSY. Firmware retries it.
-* CTRL bit 2 (liberal window mode) exists only from the A1 respin. In A0 it reads 0
-  and ignores writes.
