@@ -296,9 +296,11 @@ arrivals and the reference registers. ``write_sdc`` keeps no comments, so the re
 for the case analysis and the exceptions are given in the committed constraints and
 summarized in Port timing above. ``make handoff`` ends with a check that fails when a
 hand-off constraint file sources a file, reads a Tcl variable, uses a command that is
-not SDC or names a path outside the hand-off folder. ``make handoff-timing`` times the
-committed and the hand-off constraints on the final layout and compares the worst
-setup and hold slack of each corner, overall, from the inputs and to the outputs.
+not SDC or names a path outside the hand-off folder. ``make handoff-timing`` compares
+the worst setup and hold slack of each corner, overall, from the inputs and to the
+outputs, between the committed constraints on the final layout, the hand-off
+constraints on the same layout and the hand-off constraints in plain OpenSTA on the
+hand-off netlist and SPEF alone.
 
 The block is not signed off yet, and the README lists what is still open, so treat
 the present views as preliminary. The views of A1 and of the liberal build can be

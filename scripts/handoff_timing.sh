@@ -19,10 +19,15 @@ fi
 
 # Time one set of constraints in a session of its own
 time_sdc() {
-  log=$work_dir/timing_$1_$2.log
-  echo "Timing $1 $2 ($3)"
-  if ! TIMING_LABEL="$1 $2" TIMING_SDC=$3 \
-      openroad -threads "$THREADS" -no_splash -no_init -exit scripts/handoff_timing.tcl >"$log" 2>&1; then
+  log=$work_dir/timing_$1_$2${4:+_$4}.log
+  echo "Timing $1 $2 ${4:+at $4 }($3)"
+  if [ "$2" = views ]; then
+    command="sta -no_splash -exit"
+  else
+    command="openroad -threads $THREADS -no_splash -no_init -exit"
+  fi
+  if ! env TIMING_LABEL="$1 $2" TIMING_SDC="$3" ${4:+TIMING_CORNER=$4 TIMING_VIEWS=1} \
+      $command scripts/handoff_timing.tcl >"$log" 2>&1; then
     tail -5 "$log"
     echo "FAIL timing $1 $2 did not run"
     exit 1
@@ -45,25 +50,26 @@ for mode in $modes; do
   fi
   time_sdc "$mode" source "constraints/autoharp_nat.$mode.sdc"
   time_sdc "$mode" handoff "$handoff_sdc"
+
+  # Time the hand-off constraints on the hand-off netlist and parasitics alone
+  for corner in SS TT FF; do
+    time_sdc "$mode" views "$handoff_sdc" $corner
+  done
 done
 
-# Compare the worst slack of each corner and path group
+# Compare the worst slack of each corner and path group with the source constraints
 awk '
+  function differs(a, b) { return a != b && (a == "none" || b == "none" || a - b > 0.05 || b - a > 0.05) }
   { key = $2 " " $4 " " $5 " " $6; value[key, $3] = $7; if (!(key in seen)) { seen[key] = 1; order[++count] = key } }
   END {
-    printf "%-11s %-6s %-6s %-8s %10s %10s %10s\n", "mode", "corner", "check", "paths", "source", "hand-off", "difference"
+    printf "%-11s %-6s %-6s %-8s %10s %10s %10s  %s\n", "mode", "corner", "check", "paths", "source", "hand-off", "views", "agree"
     bad = 0
     for (i = 1; i <= count; i++) {
       key = order[i]; split(key, part, " ")
-      source = value[key, "source"]; handoff = value[key, "handoff"]
-      if (source == "none" || handoff == "none" || source == "" || handoff == "") {
-        difference = (source == handoff) ? "-" : "missing"
-      } else {
-        difference = sprintf("%.2f", handoff - source)
-        if (difference + 0 > 0.05 || difference + 0 < -0.05) difference = difference " !"
-      }
-      if (difference ~ /!|missing/) bad++
-      printf "%-11s %-6s %-6s %-8s %10s %10s %10s\n", part[1], part[2], part[3], part[4], source, handoff, difference
+      source = value[key, "source"]; handoff = value[key, "handoff"]; views = value[key, "views"]
+      agree = (handoff != "" && views != "" && !differs(handoff, source) && !differs(views, source)) ? "yes" : "NO"
+      if (agree == "NO") bad++
+      printf "%-11s %-6s %-6s %-8s %10s %10s %10s  %s\n", part[1], part[2], part[3], part[4], source, handoff, views, agree
     }
     printf "%d of %d worst slacks differ by more than 0.05 ps\n", bad, count
     exit bad > 0

@@ -6,8 +6,10 @@ set build_dir $::env(BUILD_DIR)
 set label $::env(TIMING_LABEL)
 set timing_sdc $::env(TIMING_SDC)
 
-# Read Liberty, layout and parasitics as the hand-off constraints were written
-set timing_corners {SS TT FF}
+# Read Liberty for the corners of the session
+# A session on the layout takes all three corners, as the hand-off constraints were
+# written. A session on the hand-off views takes one, as an integrator would.
+set timing_corners [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : {SS TT FF}}]
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
   foreach vt $vt_flavours {
@@ -17,9 +19,20 @@ foreach corner $timing_corners {
   }
   read_liberty -corner $corner $macro_lib
 }
-read_db $build_dir/7_final.odb
-foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/7_final.spef
+
+# Read the final layout, or the hand-off netlist in plain OpenSTA
+if {[info exists ::env(TIMING_VIEWS)]} {
+  set handoff_dir $build_dir/handoff
+  read_verilog $handoff_dir/autoharp_nat.v
+  link_design autoharp_nat
+  foreach corner $timing_corners {
+    read_spef -corner $corner $handoff_dir/autoharp_nat_$corner.spef
+  }
+} else {
+  read_db $build_dir/7_final.odb
+  foreach corner $timing_corners {
+    read_spef -corner $corner $build_dir/7_final.spef
+  }
 }
 
 set ::clock_tree_built 1

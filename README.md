@@ -111,7 +111,8 @@ LEF, Liberty and SPEF for each corner, the netlist and one SDC for each mode. Th
 is written by OpenSTA from the committed constraints on the final layout, so it
 stands alone, and `scripts/handoff_sdc.sh` checks that it sources nothing and names
 no path outside the folder. `make handoff-timing` compares the worst slack of the
-hand-off and the committed constraints at every corner. A respin's views are written
+committed constraints at every corner with that of the hand-off constraints, on the
+final layout and on the hand-off netlist and SPEF alone. A respin's views are written
 with `BUILD_DIR=build/autoharp_nat_a1` (or `build/autoharp_nat_liberal`) from the
 final database, parasitics and GDS that its ECO scripts leave there.
 
