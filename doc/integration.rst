@@ -288,11 +288,12 @@ File                              Contents
 ================================  ==========================================================
 
 The constraints stand alone. They are written by OpenSTA's ``write_sdc`` from the
-committed constraints on the final layout, so every value is a number and they read
-no other file. Each port delay names its reference register with ``-reference_pin``,
-a clock pin of the hand-off netlist, because the mean clock arrival differs between
-corners and one register serves all three. The header of each file lists the mean
-arrivals and the reference registers. ``write_sdc`` keeps no comments, so the reasons
+committed constraints on the final layout, so every delay is a number and they read
+no other file. A port delay counts from the clock arrival at a reference register,
+named by ``-reference_pin`` as a clock pin of the hand-off netlist, and not from a
+fixed latency, because the mean clock arrival differs between corners. The register
+is the one nearest the mean at all three corners. The header of each file lists the
+mean arrivals and the reference registers. ``write_sdc`` keeps no comments, so the reasons
 for the case analysis and the exceptions are given in the committed constraints and
 summarized in Port timing above. ``make handoff`` ends with a check that fails when a
 hand-off constraint file sources a file, reads a Tcl variable, uses a command that is
