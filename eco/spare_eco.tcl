@@ -1,0 +1,731 @@
+# Autoharp-NAT spare-cell ECO procedures
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set eco_state(touched) [dict create]
+set eco_state(used) {}
+set eco_state(taken) [dict create]
+set eco_state(routed) 0
+
+# Stop the run with a message
+proc eco_fail {message} {
+  utl::error FLW 90 $message
+}
+
+# Read the database, the constraints and its wires
+# A routed database gets extracted parasitics, so that the slack before and after the
+# change is read on real wires. A placed one is judged on placement estimates.
+proc eco_open {database} {
+  if {![file readable $database]} {
+    eco_fail "ECO database $database is missing"
+  }
+  puts "ECO: reading $database"
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  apply_platform_settings
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  apply_routing_adjustments
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+  set wired 0
+  foreach net [$::block getNets] {
+    if {[$net getWire] != "NULL"} {
+      incr wired
+    }
+  }
+  set ::eco_state(routed) [expr {$wired > 0}]
+  puts "ECO: $wired nets carry wires"
+  eco_parasitics
+}
+
+# Extract the routed wires, or estimate them from placement
+proc eco_parasitics {} {
+  if {$::eco_state(routed)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set spef [file join $::eco_scratch eco_[pid].spef]
+    write_spef $spef
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+    file delete $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Data pins of the tracker loop registers
+proc loop_endpoints {} {
+  set endpoints {}
+  foreach pattern $::loop_endpoint_patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      lappend endpoints {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+    }
+  }
+  if {[llength $endpoints] == 0} {
+    eco_fail "no tracker loop endpoint found"
+  }
+  return $endpoints
+}
+
+# Worst setup slack into a list of pins at one corner, in ps
+proc slack_into {pins corner} {
+  set paths [find_timing_paths -to $pins -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return [list inf none]
+  }
+  set path [lindex $paths 0]
+  return [list [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+}
+
+# Timing pins of some iterms
+proc iterm_pins {iterms} {
+  return [concat {*}[lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+}
+
+# Worst setup slack at SS of the paths through some pins, in ps
+proc slack_through {pins} {
+  set paths [find_timing_paths -through $pins -path_delay max -corner SS -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return inf
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Print worst setup at each corner, loop slack at SS and the slack into the given pins
+proc report_eco_slack {stage pins} {
+  set lines {}
+  foreach corner $::corners {
+    lappend lines [format "%-8s %s  setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+  }
+  lassign [slack_into [loop_endpoints] SS] loop loop_pin
+  lappend lines [format "%-8s SS  loop  %7.1f ps into %s (margin %d ps)" $stage $loop $loop_pin \
+    [expr {$::loop_setup_uncertainty_ps - 25}]]
+  if {[llength $pins] > 0} {
+    lassign [slack_into $pins SS] changed changed_pin
+    lappend lines [format "%-8s SS  changed endpoints %7.1f ps into %s" $stage $changed $changed_pin]
+  }
+  foreach line $lines {
+    puts "ECO: $line"
+  }
+  return [list $loop $lines]
+}
+
+# Cone functions
+# A net's function over a few source registers and ports is found by simulating its
+# cone for every input combination at once: each value is an integer with one bit per
+# combination, so that a cone of 20 sources is one pass over its gates.
+proc truth_pattern {index count} {
+  set width [expr {1 << $index}]
+  set pattern [expr {((1 << $width) - 1) << $width}]
+  set span [expr {2 * $width}]
+  set size [expr {1 << $count}]
+  while {$span < $size} {
+    set pattern [expr {$pattern | ($pattern << $span)}]
+    set span [expr {2 * $span}]
+  }
+  return [expr {$pattern & ((1 << $size) - 1)}]
+}
+
+# Bind source names to patterns
+# Each source is an alias and a register instance or an input port. A register
+# stands for its state, so its QN carries the complement.
+proc cone_sources {sources} {
+  global cone
+  array unset cone
+  set count [expr {[llength $sources] / 2}]
+  set cone(mask) [expr {(1 << (1 << $count)) - 1}]
+  set cone(aliases) {}
+  set index 0
+  foreach {alias name} $sources {
+    set pattern [truth_pattern $index $count]
+    set cone(alias,$alias) $pattern
+    lappend cone(aliases) $alias
+    set inst [$::block findInst [db_name $name]]
+    if {$inst != "NULL"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [[$iterm getMTerm] getIoType] != "OUTPUT"} {
+          continue
+        }
+        switch [[$iterm getMTerm] getName] {
+          QN {set cone(net,[$net getName]) [expr {~$pattern & $cone(mask)}]}
+          Q {set cone(net,[$net getName]) $pattern}
+        }
+      }
+    } else {
+      set bterm [$::block findBTerm $name]
+      if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+        eco_fail "source $name is neither a register nor a connected port"
+      }
+      set cone(net,[[$bterm getNet] getName]) $pattern
+    }
+    incr index
+  }
+}
+
+# Expected function of an expression over the source aliases
+proc truth {expression} {
+  global cone
+  foreach alias $cone(aliases) {
+    set $alias $cone(alias,$alias)
+  }
+  set mask $cone(mask)
+  return [expr "($expression) & \$mask"]
+}
+
+# Liberty function of a cell output, as an expression over v(PIN)
+proc pin_expression {master pin} {
+  global pin_expressions
+  if {![info exists pin_expressions($master,$pin)]} {
+    set port [lindex [get_lib_pins -quiet */$master/$pin] 0]
+    if {$port == ""} {
+      set pin_expressions($master,$pin) ""
+    } else {
+      set function [$port function]
+      switch -- $function {
+        "" {set expression ""}
+        0 {set expression 0}
+        1 {set expression -1}
+        default {
+          regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)} expression
+          set expression [string map {! ~ * & + |} $expression]
+        }
+      }
+      set pin_expressions($master,$pin) $expression
+    }
+  }
+  return $pin_expressions($master,$pin)
+}
+
+# Output iterm or input port that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] == "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match *DFF* $master] || [string match SDF* $master] || [string match DHL* $master] \
+    || [string match DLL* $master] || [string match ICG* $master] || [[$inst getMaster] isBlock]}]
+}
+
+# Value of a net over the bound sources; an error names what lies outside them
+proc cone_value {net} {
+  global cone
+  set name [$net getName]
+  if {[info exists cone(net,$name)]} {
+    return $cone(net,$name)
+  }
+  if {[info exists cone(outside,$name)]} {
+    error $cone(outside,$name)
+  }
+  set driver [net_driver $net]
+  if {$driver == "NULL"} {
+    set cone(outside,$name) "net $name has no driving cell"
+    error $cone(outside,$name)
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    set cone(outside,$name) "register [$inst getName]"
+    error $cone(outside,$name)
+  }
+  set master [[$inst getMaster] getName]
+  set expression [pin_expression $master [[$driver getMTerm] getName]]
+  if {$expression == ""} {
+    set cone(outside,$name) "cell $master without a function"
+    error $cone(outside,$name)
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} {
+      continue
+    }
+    set pin [$mterm getName]
+    if {[$iterm getNet] == "NULL"} {
+      set cone(outside,$name) "open pin [$inst getName]/$pin"
+      error $cone(outside,$name)
+    }
+    if {[catch {cone_value [$iterm getNet]} value]} {
+      set cone(outside,$name) $value
+      error $value
+    }
+    set v($pin) $value
+  }
+  set mask $cone(mask)
+  set value [expr "($expression) & \$mask"]
+  set cone(net,$name) $value
+  return $value
+}
+
+# Function of a net over the bound sources
+proc net_function {net} {
+  if {[catch {cone_value $net} value]} {
+    eco_fail "the cone of [$net getName] reaches $value"
+  }
+  return $value
+}
+
+# Search the fan-in of some nets for nets that carry a function
+# Returns {net inverted} pairs, nearest the start first, each net once.
+proc find_function {start_nets expected {depth 12}} {
+  global cone
+  set inverse [expr {~$expected & $cone(mask)}]
+  set found {}
+  set seen [dict create]
+  set frontier $start_nets
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set name [$net getName]
+      if {[dict exists $seen $name] || [$net isSpecial]} {
+        continue
+      }
+      dict set seen $name 1
+      if {![catch {cone_value $net} value]} {
+        if {$value == $expected} {
+          lappend found [list $net 0]
+        } elseif {$value == $inverse} {
+          lappend found [list $net 1]
+        }
+      }
+      set driver [net_driver $net]
+      if {$driver == "NULL" || [is_register [$driver getInst]]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" && [$iterm getNet] != "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Pick one net of a wanted polarity from find_function's list
+# With a point, the net whose driver is nearest wins, otherwise the least loaded.
+proc pick_net {found inverted what {point {}}} {
+  set best NULL
+  set best_score 0
+  foreach item $found {
+    lassign $item net polarity
+    if {$polarity != $inverted} {
+      continue
+    }
+    set score [llength [$net getITerms]]
+    if {[llength $point] == 2 && [net_driver $net] != "NULL"} {
+      lassign [inst_centre [[net_driver $net] getInst]] x y
+      set score [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    }
+    if {$best == "NULL" || $score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {$best == "NULL"} {
+    eco_fail "no net carries $what[expr {$inverted ? { inverted} : {}}]"
+  }
+  set driver [net_driver $best]
+  set where [expr {$driver == "NULL" ? "a port" : "[[$driver getInst] getName] at [format {(%.1f, %.1f)} {*}[inst_centre [$driver getInst]]]"}]
+  puts [format "ECO: %-30s on %s, driven by %s, %d pins" "$what[expr {$inverted ? { (inverted)} : {}}]" \
+    [$best getName] $where [llength [$best getITerms]]]
+  return $best
+}
+
+# Database name of a netlist name, whose brackets the database keeps escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst == "NULL"} {
+    eco_fail "cell $name is not in the database"
+  }
+  return $inst
+}
+
+proc register_net {name pin} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst == "NULL"} {
+    eco_fail "register $name is not in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    eco_fail "register $name has no net on $pin"
+  }
+  return [$iterm getNet]
+}
+
+# Spare cells
+# A spare is free while every signal input sits on a tie net and its output drives
+# nothing. Of the free spares of a cell type the nearest to the given point is taken.
+proc is_tie_net {net} {
+  if {$net == "NULL"} {
+    return 0
+  }
+  set driver [net_driver $net]
+  return [expr {$driver != "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc spare_is_free {inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    return [is_tie_net [[$inst findITerm D] getNet]]
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] != "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] == "OUTPUT"} {
+      if {$net != "NULL" && [llength [$net getITerms]] > 1} {
+        return 0
+      }
+    } elseif {![is_tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Centre of the cells on some nets, spares left out
+proc nets_centre {nets} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[string match spare_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    eco_fail "no cell to place a spare near"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# A check command, if given, must accept the spare too.
+proc take_spare {cell pattern point {check {}}} {
+  lassign $point x y
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name] || [dict exists $::eco_state(taken) $name]} {
+      continue
+    }
+    if {![string match ${cell}_ASAP7_75t_* [[$inst getMaster] getName]] || ![spare_is_free $inst]} {
+      continue
+    }
+    lassign [inst_centre $inst] sx sy
+    lappend candidates [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
+  }
+  set best NULL
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate best_distance inst
+    if {$check == {} || ![catch {{*}$check $inst} message]} {
+      set best $inst
+      break
+    }
+    puts "ECO: spare [$inst getName] refused: $message"
+  }
+  if {$best == "NULL"} {
+    eco_fail "no free spare $cell matches $pattern"
+  }
+  dict set ::eco_state(taken) [$best getName] 1
+  lappend ::eco_state(used) $best
+  puts [format "ECO: spare %-26s %-20s %5.1f um from (%.1f, %.1f)" [$best getName] \
+    [[$best getMaster] getName] $best_distance $x $y]
+  return $best
+}
+
+# Count the spares of the change against the budget of 30 gates
+proc check_spare_budget {} {
+  set gates 0
+  set flops 0
+  foreach inst $::eco_state(used) {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr flops
+    } else {
+      incr gates
+    }
+    puts [format "ECO: used %-28s %s" [$inst getName] [[$inst getMaster] getName]]
+  }
+  puts "ECO: $gates spare gates and $flops spare flops used, budget 30 gates"
+  if {$gates > 30} {
+    eco_fail "the change uses $gates spare gates, more than 30"
+  }
+}
+
+# Rewiring
+# Every net whose pins change is noted, so that only those lose their wires.
+proc touch {net} {
+  if {$net != "NULL"} {
+    dict set ::eco_state(touched) [$net getName] $net
+  }
+}
+
+proc connect_iterm {iterm net} {
+  set old [$iterm getNet]
+  if {$old != "NULL"} {
+    set locked [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $locked
+    touch $old
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Wire a spare gate: inputs by pin name, output onto a new net
+proc wire_spare {inst inputs output_name} {
+  $inst setDoNotTouch 0
+  foreach {pin net} $inputs {
+    set iterm [$inst findITerm $pin]
+    if {$iterm == "NULL"} {
+      eco_fail "[$inst getName] has no pin $pin"
+    }
+    if {![is_tie_net [$iterm getNet]]} {
+      eco_fail "[$inst getName]/$pin is not tied"
+    }
+    connect_iterm $iterm $net
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" && [is_tie_net [$iterm getNet]]} {
+      eco_fail "[$inst getName]/[$mterm getName] is left tied"
+    }
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] == "SIGNAL" && [[$iterm getMTerm] getIoType] == "OUTPUT"} {
+      set net [$iterm getNet]
+      if {$net == "NULL"} {
+        set net [odb::dbNet_create $::block $output_name]
+        $iterm connect $net
+      }
+      touch $net
+    }
+  }
+  $inst setDoNotTouch 1
+  return $net
+}
+
+# Carry a net over a distance through spare buffers
+# One buffer stands at each end and the rest evenly between, at most spacing um apart.
+proc repeat_net {net from to spacing name} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  puts [format "ECO: %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %d buffers" $length $x1 $y1 $x2 $y2 $count]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {$count == 1 ? 0.0 : double($index) / ($count - 1)}]
+    set point [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+    set net [wire_spare [take_spare BUFx2 spare_*gate_* $point] [list A $net] ${name}_$index]
+  }
+  return $net
+}
+
+# Move one load pin to another net
+proc move_load {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  puts "ECO: move [$inst getName]/$pin from [[$iterm getNet] getName] to [$net getName]"
+  connect_iterm $iterm $net
+}
+
+# Input iterms on a net, the driver left out
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Check that a register is clocked from an ungated leaf of clk_core
+# The clock net is followed up through buffers and inverters to the port.
+proc check_ungated_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set path {}
+  for {set step 0} {$step < 40} {incr step} {
+    if {$net == "NULL"} {
+      break
+    }
+    lappend path [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] == "clk_core"} {
+        puts "ECO: [$inst getName] is clocked from clk_core through [expr {[llength $path] - 1}] buffers, leaf [lindex $path 0]"
+        return [lindex $path 0]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|CLKBUF|INV|HB)} $master]} {
+      error "its clock passes $master [[$driver getInst] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "its clock does not reach clk_core"
+}
+
+# Check that a flop sits on a scan chain: SI driven and QN reaching a scan input or port
+proc check_scan_chain {inst} {
+  set si [[$inst findITerm SI] getNet]
+  if {$si == "NULL" || [net_driver $si] == "NULL" && [llength [$si getBTerms]] == 0} {
+    error "it has no scan input"
+  }
+  set net [[$inst findITerm QN] getNet]
+  for {set step 0} {$step < 10 && $net != "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      puts "ECO: [$inst getName] shifts into port [[lindex [$net getBTerms] 0] getName]"
+      return
+    }
+    set next NULL
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] == "SI"} {
+        puts "ECO: [$inst getName] shifts into [$load getName]"
+        return
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  error "it is not on a scan chain"
+}
+
+# Open the incremental global route before the first edit
+proc eco_start_route {} {
+  if {$::eco_state(routed)} {
+    global_route -start_incremental
+  }
+}
+
+# Route the touched nets again
+# Only the touched nets lose their wires, and the router takes them on M2 to M7. A
+# placed database has no wires yet, so it is left to the full route.
+proc eco_route {report_dir} {
+  set nets [dict values $::eco_state(touched)]
+  puts "ECO: [llength $::eco_state(used)] spare cells used, [llength $nets] nets touched"
+  foreach net $nets {
+    puts "ECO:   net [$net getName] ([llength [$net getITerms]] pins)"
+  }
+  if {!$::eco_state(routed)} {
+    puts "ECO: the database has no wires, so the touched nets are not routed here"
+    return
+  }
+  set length_before [wire_figures $nets]
+  set destroyed 0
+  foreach net $nets {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: destroyed the wires of $destroyed nets"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $report_dir/6_eco_drc.rpt]} {
+    set stream [open $report_dir/6_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  set unrouted 0
+  foreach net $nets {
+    if {[$net getWire] == "NULL" && [llength [$net getITerms]] > 1} {
+      incr unrouted
+      puts "ECO: net [$net getName] has no wire after routing"
+    }
+  }
+  lassign $length_before before_um before_vias
+  lassign [wire_figures $nets] after_um after_vias
+  puts [format "ECO: router %d nets, wire %.1f um and %d vias before, %.1f um and %d vias after, %d violations, %d unrouted" \
+    [llength $nets] $before_um $before_vias $after_um $after_vias $violations $unrouted]
+  if {$violations > 0 || $unrouted > 0} {
+    eco_fail "the ECO route left $violations violations and $unrouted unrouted nets"
+  }
+}
+
+# Wire length and via count of some nets
+proc wire_figures {nets} {
+  set length 0
+  set vias 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    set length [expr {$length + [$wire getLength]}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        incr vias
+      }
+    }
+  }
+  return [list [expr {double($length) / $::dbu}] $vias]
+}
+
+# Snapshot the cells and their places, to show after the change that none moved
+proc cell_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+proc check_cells_unchanged {before} {
+  set after [cell_snapshot]
+  set changed 0
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      puts "ECO: cell $name removed"
+      incr changed
+    } elseif {[dict get $after $name] != $state} {
+      puts "ECO: cell $name changed from $state to [dict get $after $name]"
+      incr changed
+    }
+  }
+  if {[dict size $after] != [dict size $before]} {
+    puts "ECO: [expr {[dict size $after] - [dict size $before]}] cells added"
+    incr changed
+  }
+  if {$changed > 0} {
+    eco_fail "the ECO changed $changed cells"
+  }
+  puts "ECO: [dict size $after] cells, none added, moved, resized or removed"
+}
