@@ -241,3 +241,58 @@ liberal-bench-fault: liberal-rtl
 
 a1-bench-fault: a1-rtl
 	scripts/run_bench.sh --tree $(ECO_DIR)/a1 --rtl rtl --expect-fail tracker forwarding ahb liberal time_wait
+
+# A1 respin layouts
+# The liberal window script runs on a copy of A0's final database and the TIME_WAIT
+# script on the liberal build's, and each build then gets its final views as A0 does.
+# A0_DB names the signed-off database, and no respin target rebuilds it.
+A0_DB ?= $(BUILD_DIR)/7_final.odb
+LIBERAL_DIR ?= build/$(DESIGN)_liberal
+A1_DIR ?= build/$(DESIGN)_a1
+ECO_DEPENDS := eco/spare_eco.tcl $(COMMON) $(SDC_FILE)
+
+.PHONY: liberal-layout a1-layout liberal-equiv a1-equiv a1-equiv-fault
+
+liberal-layout: $(LIBERAL_DIR)/7_final.gds
+a1-layout: $(A1_DIR)/7_final.gds
+
+$(LIBERAL_DIR)/6_eco.odb: $(A0_DB) eco/liberal_mode.tcl $(ECO_DEPENDS)
+	@mkdir -p $(@D)/logs
+	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/liberal_mode.tcl
+
+$(A1_DIR)/6_eco.odb: $(LIBERAL_DIR)/6_eco.odb eco/time_wait_reopen.tcl $(ECO_DEPENDS)
+	@mkdir -p $(@D)/logs
+	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/time_wait_reopen.tcl
+
+# Final views, GDS, patched sources and their netlist of one respin build
+# Synthesis runs in the patched copy, which reaches the flow scripts through a link.
+define respin_build
+$(1)/7_final.odb: $(1)/6_eco.odb flow/finish.tcl $(COMMON) $(SDC_FILE)
+	BUILD_DIR=$(1) $(OPENROAD) -log $(1)/logs/7_final.log flow/finish.tcl
+
+$(1)/7_final.gds: $(1)/7_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(1)/7_final.def $$@ > $(1)/logs/7_gds.log 2>&1 || (tail -20 $(1)/logs/7_gds.log; rm -f $$@; false)
+
+$(1)/src/.eco_patches: $(2)
+	scripts/apply_eco.sh $(1)/src $(2)
+
+$(1)/1_synth.v: $(1)/src/.eco_patches flow/synth.tcl flow/config.tcl
+	@mkdir -p $(1)/logs
+	ln -sfn $(CURDIR)/flow $(1)/src/flow
+	cd $(1)/src && BUILD_DIR=$(abspath $(1)) yosys -q -l $(abspath $(1))/logs/1_synth.log -c flow/synth.tcl
+endef
+$(eval $(call respin_build,$(LIBERAL_DIR),$(LIBERAL_PATCHES)))
+$(eval $(call respin_build,$(A1_DIR),$(A1_PATCHES)))
+
+# Register equivalence of each respin netlist with its patched RTL, and its fault case
+# The fault case compares A1 with A0's netlist, which must differ.
+EQUIV := $(PYTHON_EXE) scripts/eco_equiv.py --ignore-output scan_out
+
+liberal-equiv: $(LIBERAL_DIR)/1_synth.v $(LIBERAL_DIR)/7_final.odb
+	$(EQUIV) --work $(LIBERAL_DIR)/equiv $(LIBERAL_DIR)/1_synth.v $(LIBERAL_DIR)/7_final.v
+
+a1-equiv: $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.odb
+	$(EQUIV) --work $(A1_DIR)/equiv $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.v
+
+a1-equiv-fault: $(A1_DIR)/7_final.odb
+	$(EQUIV) --expect-fail --work $(A1_DIR)/equiv_fault $(BUILD_DIR)/1_synth.v $(A1_DIR)/7_final.v

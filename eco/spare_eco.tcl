@@ -646,6 +646,7 @@ proc eco_route {report_dir} {
     return
   }
   set length_before [wire_figures $nets]
+  set vias_before [m1_vias $nets]
   set destroyed 0
   foreach net $nets {
     if {[$net getWire] != "NULL"} {
@@ -669,6 +670,21 @@ proc eco_route {report_dir} {
       puts "ECO: net [$net getName] has no wire after routing"
     }
   }
+  set vias_after [m1_vias $nets]
+  set moved 0
+  foreach via $vias_after {
+    set index [lsearch -exact $vias_before $via]
+    if {$index < 0} {
+      incr moved
+      puts "ECO: new via on M1 at $via"
+    } else {
+      set vias_before [lreplace $vias_before $index $index]
+    }
+  }
+  foreach via $vias_before {
+    puts "ECO: via on M1 gone from $via"
+  }
+  puts "ECO: vias on M1 of the touched nets: [llength $vias_after] after routing, $moved new, [llength $vias_before] gone"
   lassign $length_before before_um before_vias
   lassign [wire_figures $nets] after_um after_vias
   puts [format "ECO: router %d nets, wire %.1f um and %d vias before, %.1f um and %d vias after, %d violations, %d unrouted" \
@@ -697,6 +713,42 @@ proc wire_figures {nets} {
     }
   }
   return [list [expr {double($length) / $::dbu}] $vias]
+}
+
+# Vias that touch M1 on some nets, as "via x y" without the net
+# The router reaches pins through V1, whose enclosure lies on M1, so these must come
+# back where they were for the layers through M1 to stay as they are.
+proc m1_vias {nets} {
+  set vias {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        if {[[$decoder getLayer] getName] == "M1"} {
+          lappend vias "M1 wire"
+        }
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        if {[[$via getBottomLayer] getName] == "M1"} {
+          lappend vias "[$via getName] $point"
+        }
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+        if {[[$via getBottomLayer] getName] == "M1"} {
+          lappend vias "[$via getName] $point"
+        }
+      }
+    }
+  }
+  return [lsort $vias]
 }
 
 # Snapshot the cells and their places, to show after the change that none moved
