@@ -173,6 +173,18 @@ def net_key(net):
     return net.strip().lstrip("\\").strip()
 
 
+# Pins of a cut cell, with a port name for each bit of a bus
+# A bus connects as a concatenation, most significant bit first.
+def cut_pins(name, pins):
+    for pin, net in sorted(pins.items()):
+        if net.startswith("{"):
+            items = [item.strip() for item in re.findall(r"\\\S+\s|[^,{}\s]+", net[1:-1])]
+            for index, item in enumerate(items):
+                yield pin, item, f"{name}__{pin}_{len(items) - 1 - index}"
+        else:
+            yield pin, net, f"{name}__{pin}"
+
+
 # Cut the sequential cells and write the combinational module
 def cut(netlist, module, cells, renames):
     ports = list(netlist.ports)
@@ -186,9 +198,8 @@ def cut(netlist, module, cells, renames):
         if FLOP.match(cell) or CLOCK_GATE.match(cell) or MACRO.match(cell):
             kind = "macro" if MACRO.match(cell) else ("gate" if CLOCK_GATE.match(cell) else "flop")
             states[name] = (kind, cell, pins)
-            for pin, net in sorted(pins.items()):
+            for pin, net, port in cut_pins(name, pins):
                 direction = library.get(pin, ("input",))[0]
-                port = f"{name}__{pin}"
                 if direction == "output":
                     if kind == "flop":
                         ports.append(escaped(f"{name}__state"))
@@ -389,7 +400,7 @@ def run(arguments):
         stream.write("rename -hide gold/w:* gold/i:* gold/o:* %u %d\n")
         stream.write("rename -hide gate/w:* gate/i:* gate/o:* %u %d\n")
         stream.write("opt_clean\nequiv_make gold gate equiv\nhierarchy -top equiv\n")
-        stream.write("equiv_simple -undef\nequiv_status\n")
+        stream.write("equiv_simple\nequiv_status\n")
     print(f"Proving in Yosys, log {log}")
     completed = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True)
     with open(log) as stream:
