@@ -57,14 +57,6 @@ set window_pass_expression "(($in_window_expression) | \$lib)"
 set drop_expression "($reset_expression & \$hit & \$tcp & ~$reject_expression & ~($in_window_expression))"
 set verdict_expression "((\$valid & \$hit & \$tcp & ($reject_expression | ~$window_pass_expression)) | (~\$valid & \$verdict))"
 
-# Compare a net's function with the patched RTL
-proc check_function {net expected what} {
-  if {[net_function $net] != $expected} {
-    eco_fail "$what on [$net getName] does not match the patched RTL"
-  }
-  puts "ECO: $what on [$net getName] matches the patched RTL in every input combination"
-}
-
 # Find the window check
 # The forward select and the verdict read it, and the drop counter must keep the
 # plain result. The NOR2 that carries it is the gate to bypass.

@@ -274,6 +274,14 @@ proc net_function {net} {
   return $value
 }
 
+# Compare a net's function with the patched RTL
+proc check_function {net expected what} {
+  if {[net_function $net] != $expected} {
+    eco_fail "$what on [$net getName] does not match the patched RTL"
+  }
+  puts "ECO: $what on [$net getName] matches the patched RTL in every input combination"
+}
+
 # Search the fan-in of some nets for nets that carry a function
 # Returns {net inverted} pairs, nearest the start first, each net once.
 proc find_function {start_nets expected {depth 12}} {

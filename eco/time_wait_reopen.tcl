@@ -133,13 +133,8 @@ connect_iterm [$state_flop findITerm D] $state_next
 
 # Check the new state step against the patched RTL
 cone_sources $step_sources
-foreach {net expected what} [list $action_next [expr {$action_before & ~$reopen}] "action\[0\] D" \
-  $state_next [expr {$state_before | $reopen}] "next_state\[0\] D"] {
-  if {[net_function $net] != $expected} {
-    eco_fail "$what on [$net getName] does not match the patched RTL"
-  }
-  puts "ECO: $what on [$net getName] matches the patched RTL in every input combination"
-}
+check_function $action_next [expr {$action_before & ~$reopen}] "action\[0\] D"
+check_function $state_next [expr {$state_before | $reopen}] "next_state\[0\] D"
 
 # Route the touched nets
 check_spare_budget
