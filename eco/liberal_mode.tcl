@@ -59,18 +59,26 @@ set verdict_expression "((\$valid & \$hit & \$tcp & ($reject_expression | ~$wind
 
 # Find the window check
 # The forward select and the verdict read it, and the drop counter must keep the
-# plain result. The NOR2 that carries it is the gate to bypass.
+# plain result. A NOR2 that carries it is the gate to bypass; without one, the
+# nearest true net is taken and ORed with the bit by a NAND2 of both complements.
 cone_sources $window_sources
+set window_found [find_function [list $verdict_d $drop_d] [truth $in_window_expression]]
 set window_nets {}
-foreach item [find_function [list $verdict_d $drop_d] [truth $in_window_expression]] {
+foreach item $window_found {
   lassign $item net inverted
   if {!$inverted && [string match NOR2x* [[[[net_driver $net] getInst] getMaster] getName]]} {
     lappend window_nets $item
   }
 }
-set in_window [pick_net $window_nets 0 in_window]
-set window_gate [[net_driver $in_window] getInst]
-set window_inputs [list [[$window_gate findITerm A] getNet] [[$window_gate findITerm B] getNet]]
+set bypass [expr {[llength $window_nets] > 0}]
+if {$bypass} {
+  set in_window [pick_net $window_nets 0 in_window]
+  set window_gate [[net_driver $in_window] getInst]
+  set window_inputs [list [[$window_gate findITerm A] getNet] [[$window_gate findITerm B] getNet]]
+} else {
+  set in_window [pick_net $window_found 0 in_window]
+  set window_inputs {}
+}
 set window_loads [net_loads $in_window]
 
 # Check that A0 matches the RTL before the change, with the bit at 0
@@ -154,8 +162,14 @@ connect_iterm [[find_inst {bus_rdata[2]_reg}] findITerm D] $rdata
 # the bit there, the last one beside the OAI21 to keep its edge sharp.
 set window_point [nets_centre [concat $window_inputs [list $in_window]]]
 set liberal_near [repeat_net $liberal_n $flop_point $window_point 60.0 liberal_mode_n]
-set pass [wire_spare [take_spare OAI21x1 spare_*gate_* $window_point] \
-  [list A1 [lindex $window_inputs 0] A2 [lindex $window_inputs 1] B $liberal_near] window_pass]
+if {$bypass} {
+  set pass [wire_spare [take_spare OAI21x1 spare_*gate_* $window_point] \
+    [list A1 [lindex $window_inputs 0] A2 [lindex $window_inputs 1] B $liberal_near] window_pass]
+} else {
+  set window_n [wire_spare [take_spare INVx1 spare_*gate_* $window_point] [list A $in_window] in_window_n]
+  set pass [wire_spare [take_spare NAND2x1 spare_*gate_* $window_point] \
+    [list A $window_n B $liberal_near] window_pass]
+}
 foreach iterm $window_loads {
   move_load [$iterm getInst] [[$iterm getMTerm] getName] $pass
 }
