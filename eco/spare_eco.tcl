@@ -653,8 +653,7 @@ proc eco_route {report_dir} {
     puts "ECO: the database has no wires, so the touched nets are not routed here"
     return
   }
-  set length_before [wire_figures $nets]
-  set vias_before [m1_vias $nets]
+  lassign [wire_walk $nets] before_um before_vias m1_before
   set destroyed 0
   foreach net $nets {
     if {[$net getWire] != "NULL"} {
@@ -678,23 +677,21 @@ proc eco_route {report_dir} {
       puts "ECO: net [$net getName] has no wire after routing"
     }
   }
-  set vias_after [m1_vias $nets]
-  set moved 0
-  foreach via $vias_after {
-    set index [lsearch -exact $vias_before $via]
+  lassign [wire_walk $nets] after_um after_vias m1_after
+  set added 0
+  foreach shape $m1_after {
+    set index [lsearch -exact $m1_before $shape]
     if {$index < 0} {
-      incr moved
-      puts "ECO: new via on M1 at $via"
+      incr added
+      puts "ECO: new on M1: $shape"
     } else {
-      set vias_before [lreplace $vias_before $index $index]
+      set m1_before [lreplace $m1_before $index $index]
     }
   }
-  foreach via $vias_before {
-    puts "ECO: via on M1 gone from $via"
+  foreach shape $m1_before {
+    puts "ECO: gone from M1: $shape"
   }
-  puts "ECO: vias on M1 of the touched nets: [llength $vias_after] after routing, $moved new, [llength $vias_before] gone"
-  lassign $length_before before_um before_vias
-  lassign [wire_figures $nets] after_um after_vias
+  puts "ECO: M1 shapes of the touched nets: [llength $m1_after] after routing, $added new, [llength $m1_before] gone"
   puts [format "ECO: router %d nets, wire %.1f um and %d vias before, %.1f um and %d vias after, %d violations, %d unrouted" \
     [llength $nets] $before_um $before_vias $after_um $after_vias $violations $unrouted]
   if {$violations > 0 || $unrouted > 0} {
@@ -702,32 +699,15 @@ proc eco_route {report_dir} {
   }
 }
 
-# Wire length and via count of some nets
-proc wire_figures {nets} {
+# Walk the wires of some nets
+# Returns the wire length in um, the via count and the shapes on M1: wire segments
+# and vias with their bottom on M1, each as text without the net. A path that starts
+# at a pin opens on M1 and leaves at once through V1, so only two points in one
+# path make a segment.
+proc wire_walk {nets} {
   set length 0
   set vias 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire == "NULL"} {
-      continue
-    }
-    set length [expr {$length + [$wire getLength]}]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
-        incr vias
-      }
-    }
-  }
-  return [list [expr {double($length) / $::dbu}] $vias]
-}
-
-# Vias that touch M1 on some nets, as "via x y" without the net
-# The router reaches pins through V1, whose enclosure lies on M1, so these must come
-# back where they were for the layers through M1 to stay as they are.
-proc m1_vias {nets} {
-  set vias {}
+  set m1 {}
   foreach net $nets {
     set wire [$net getWire]
     if {$wire == "NULL"} {
@@ -735,28 +715,35 @@ proc m1_vias {nets} {
     }
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
+    set layer ""
     set point {}
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-        if {[[$decoder getLayer] getName] == "M1"} {
-          lappend vias "M1 wire"
-        }
+        set layer [[$decoder getLayer] getName]
+        set point {}
       } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-        set point [lrange [$decoder getPoint] 0 1]
-      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-        if {[[$via getBottomLayer] getName] == "M1"} {
-          lappend vias "[$via getName] $point"
+        set next [lrange [$decoder getPoint] 0 1]
+        if {[llength $point] == 2 && $next != $point} {
+          lassign $point x1 y1
+          lassign $next x2 y2
+          set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+          if {$layer == "M1"} {
+            lappend m1 "M1 wire $x1 $y1 $x2 $y2"
+          }
         }
-      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-        set via [$decoder getVia]
-        if {[[$via getBottomLayer] getName] == "M1"} {
-          lappend vias "[$via getName] $point"
+        set point $next
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        incr vias
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom == "M1"} {
+          lappend m1 "[$via getName] $point"
         }
+        set layer [expr {$layer == $bottom ? [[$via getTopLayer] getName] : $bottom}]
       }
     }
   }
-  return [lsort $vias]
+  return [list [expr {double($length) / $::dbu}] $vias [lsort $m1]]
 }
 
 # Snapshot the cells and their places, to show after the change that none moved
