@@ -24,4 +24,6 @@ r08  c66a1ee  global route    -9.0 *    -18.7 *   -4.2 FF    0         n/a    n/
 r09  9607e40  global route    +0.1 *    0 *       -47.2 FF   0         n/a    6,762       r09_grid_and_density.rst
 r10  ad8e36b  detailed route  -67.9 *   -2,598 *  -66.2 FF   0         0      6,773       r10_first_clean_route.rst
 r11  a42c109  GDS, sign-off   -33.2     -215.6    -61.3 FF   0         0      7,381       r11_first_full_pass.rst
+r12  f7061cb  global route    +0.1 *    n/a       -1.8 SS    GRT-0116  n/a    n/a         r12_rails_ports_hold.rst
+r13  9223176  GDS, sign-off   -35.9     -221.8    -6.1 FF    0         0      7,673       r13_closure_candidate.rst
 ===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
