@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] spare_eco.tcl]
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-set eco_scratch [file dirname $output]
-set report_dir [file join $eco_scratch reports]
+set report_dir [file join [file dirname $output] reports]
 file mkdir $report_dir
 eco_open $input
 set cells_before [cell_snapshot]
@@ -25,7 +24,7 @@ set flop [take_spare SDFHx1 spare_ctrl_flop_* [inst_centre [find_inst lookup_en_
   {apply {{inst} {check_ungated_clock $inst; check_scan_chain $inst}}}]
 set liberal_n [[$flop findITerm QN] getNet]
 set flop_d [$flop findITerm D]
-set changed_pins [list [$flop getName]/D {bus_rdata[2]_reg/D} drop_window_inc_reg/D {track_verdict[1]_reg/D}]
+set changed_pins [list [$flop getName]/D [db_name {bus_rdata[2]_reg/D}] drop_window_inc_reg/D [db_name {track_verdict[1]_reg/D}]]
 
 # Sources and functions of the patched RTL
 set window_sources {
@@ -126,11 +125,7 @@ if {[llength $address_terms] != 3 || $address_any != [truth "~$ctrl_word_express
 puts "ECO: CTRL word decoded from [join [lmap net $address_terms {$net getName}] {, }]"
 
 # Report the slack before the change
-set window_pins [iterm_pins $window_loads]
-set changed_pin_names [concat {*}[lmap pin $changed_pins {get_pins [db_name $pin]}]]
-lassign [report_eco_slack before $changed_pin_names] loop_before
-set window_before [slack_through $window_pins]
-puts [format "ECO: before   SS  through in_window %7.1f ps" $window_before]
+set before [slack_session before $input $changed_pins [iterm_names $window_loads]]
 
 eco_start_route
 
@@ -217,10 +212,8 @@ write_db $output
 puts "ECO: wrote $output"
 
 # Report the slack after the change
-eco_parasitics
-lassign [report_eco_slack after $changed_pin_names] loop_after
-set window_after [slack_through [iterm_pins [net_loads $pass]]]
-puts [format "ECO: after    SS  through window_pass %7.1f ps" $window_after]
-puts [format "ECO: loop slack %.1f ps before, %.1f ps after; window paths %.1f ps before, %.1f ps after, cost %.1f ps" \
-  $loop_before $loop_after $window_before $window_after [expr {$window_before - $window_after}]]
+set after [slack_session after $output $changed_pins [iterm_names [net_loads $pass]]]
+puts [format "ECO: loop slack %s ps before, %s ps after; window paths %s ps before, %s ps after, cost %.1f ps" \
+  [dict get $before loop] [dict get $after loop] [dict get $before through] [dict get $after through] \
+  [expr {[dict get $before through] - [dict get $after through]}]]
 puts "ECO: liberal window mode done"

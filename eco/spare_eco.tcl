@@ -1,6 +1,7 @@
 # Autoharp-NAT spare-cell ECO procedures
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir .. flow common.tcl]
 
 set eco_state(touched) [dict create]
 set eco_state(used) {}
@@ -12,18 +13,15 @@ proc eco_fail {message} {
   utl::error FLW 90 $message
 }
 
-# Read the database, the constraints and its wires
-# A routed database gets extracted parasitics, so that the slack before and after the
-# change is read on real wires. A placed one is judged on placement estimates.
+# Read the database
+# The slack is read in sessions of its own, because the extraction held about 20 GB
+# here beside the detailed router.
 proc eco_open {database} {
   if {![file readable $database]} {
     eco_fail "ECO database $database is missing"
   }
   puts "ECO: reading $database"
   read_db $database
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  apply_platform_settings
   set_routing_layers -signal M2-M7 -clock M4-M7
   apply_routing_adjustments
   set ::block [ord::get_db_block]
@@ -36,83 +34,48 @@ proc eco_open {database} {
   }
   set ::eco_state(routed) [expr {$wired > 0}]
   puts "ECO: $wired nets carry wires"
-  eco_parasitics
 }
 
-# Extract the routed wires, or estimate them from placement
-proc eco_parasitics {} {
-  if {$::eco_state(routed)} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    set spef [file join $::eco_scratch eco_[pid].spef]
-    write_spef $spef
-    foreach corner $::corners {
-      read_spef -corner $corner $spef
-    }
-    file delete $spef
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
-# Data pins of the tracker loop registers
-proc loop_endpoints {} {
-  set endpoints {}
-  foreach pattern $::loop_endpoint_patterns {
-    foreach cell [get_cells -quiet $pattern] {
-      lappend endpoints {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+# Report the slack of a database in a session of its own
+# The pins are netlist pin names: endpoints of the change, and pins that its paths pass.
+proc slack_session {stage database endpoints through} {
+  set log [file join $::report_dir eco_slack_$stage.log]
+  set ::env(ECO_SLACK_DB) $database
+  set ::env(ECO_SLACK_STAGE) $stage
+  set ::env(ECO_SLACK_TO) $endpoints
+  set ::env(ECO_SLACK_THROUGH) $through
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  if {[catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_slack.tcl} message]} {
+    if {![regexp {ECO: .* loop} $message]} {
+      eco_fail "the slack report of $database failed, see $log"
     }
   }
-  if {[llength $endpoints] == 0} {
-    eco_fail "no tracker loop endpoint found"
+  set figures [dict create]
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[string match "ECO: *" $line]} {
+      puts $line
+    }
+    if {[regexp {SS loop (\S+) ps} $line -> value]} {
+      dict set figures loop $value
+    }
+    if {[regexp {SS changed endpoints (\S+) ps} $line -> value]} {
+      dict set figures changed $value
+    }
+    if {[regexp {SS through the changed logic (\S+) ps} $line -> value]} {
+      dict set figures through $value
+    }
   }
-  return $endpoints
+  close $stream
+  if {[dict size $figures] != 3} {
+    eco_fail "the slack report of $database is incomplete, see $log"
+  }
+  return $figures
 }
 
-# Worst setup slack into a list of pins at one corner, in ps
-proc slack_into {pins corner} {
-  set paths [find_timing_paths -to $pins -path_delay max -corner $corner -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return [list inf none]
-  }
-  set path [lindex $paths 0]
-  return [list [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
-}
-
-# Timing pins of some iterms
-proc iterm_pins {iterms} {
-  return [concat {*}[lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
-}
-
-# Worst setup slack at SS of the paths through some pins, in ps
-proc slack_through {pins} {
-  set paths [find_timing_paths -through $pins -path_delay max -corner SS -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return inf
-  }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
-
-# Print worst setup at each corner, loop slack at SS and the slack into the given pins
-proc report_eco_slack {stage pins} {
-  set lines {}
-  foreach corner $::corners {
-    lappend lines [format "%-8s %s  setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $stage $corner \
-      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
-  }
-  lassign [slack_into [loop_endpoints] SS] loop loop_pin
-  lappend lines [format "%-8s SS  loop  %7.1f ps into %s (margin %d ps)" $stage $loop $loop_pin \
-    [expr {$::loop_setup_uncertainty_ps - 25}]]
-  if {[llength $pins] > 0} {
-    lassign [slack_into $pins SS] changed changed_pin
-    lappend lines [format "%-8s SS  changed endpoints %7.1f ps into %s" $stage $changed $changed_pin]
-  }
-  foreach line $lines {
-    puts "ECO: $line"
-  }
-  return [list $loop $lines]
+# Netlist names of some iterms
+proc iterm_names {iterms} {
+  return [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
 # Cone functions

@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] spare_eco.tcl]
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-set eco_scratch [file dirname $output]
-set report_dir [file join $eco_scratch reports]
+set report_dir [file join [file dirname $output] reports]
 file mkdir $report_dir
 eco_open $input
 set cells_before [cell_snapshot]
@@ -18,8 +17,7 @@ set action_flop [find_inst {u_tracker.t2_action[0]_reg}]
 set state_flop [find_inst {u_tracker.t2_next_state[0]_reg}]
 set action_d [[$action_flop findITerm D] getNet]
 set state_d [[$state_flop findITerm D] getNet]
-set changed_pins [concat [get_pins [db_name {u_tracker.t2_action[0]_reg/D}]] \
-  [get_pins [db_name {u_tracker.t2_next_state[0]_reg/D}]]]
+set changed_pins [list [db_name {u_tracker.t2_action[0]_reg/D}] [db_name {u_tracker.t2_next_state[0]_reg/D}]]
 
 # Sources of the state step
 set step_sources {
@@ -88,8 +86,7 @@ foreach split {{0 1 2} {0 1 3} {0 1 4} {0 2 3} {0 2 4} {0 3 4} {1 2 3} {1 2 4} {
 }
 
 # Report the slack before the change
-lassign [report_eco_slack before $changed_pins] loop_before
-set step_before [slack_through $changed_pins]
+set before [slack_session before $input $changed_pins $changed_pins]
 
 eco_start_route
 
@@ -144,9 +141,8 @@ write_db $output
 puts "ECO: wrote $output"
 
 # Report the slack after the change
-eco_parasitics
-lassign [report_eco_slack after $changed_pins] loop_after
-set step_after [slack_through $changed_pins]
-puts [format "ECO: loop slack %.1f ps before, %.1f ps after; state step paths %.1f ps before, %.1f ps after, cost %.1f ps" \
-  $loop_before $loop_after $step_before $step_after [expr {$step_before - $step_after}]]
+set after [slack_session after $output $changed_pins $changed_pins]
+puts [format "ECO: loop slack %s ps before, %s ps after; state step paths %s ps before, %s ps after, cost %.1f ps" \
+  [dict get $before loop] [dict get $after loop] [dict get $before changed] [dict get $after changed] \
+  [expr {[dict get $before changed] - [dict get $after changed]}]]
 puts "ECO: TIME_WAIT reopen done"
