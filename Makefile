@@ -17,9 +17,6 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.tcl flow/config.tcl
-# The stages read the functional constraints only; the scan shift constraints go to sign-off
-# and the hand-off views.
-SDC := $(SDC_FILE) $(SCAN_SDC_FILE)
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
