@@ -103,7 +103,7 @@ $(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
 
 $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl
+	ECO_CONSOLE=$(LOG_DIR)/6_eco.console $(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl > $(LOG_DIR)/6_eco.console 2>&1 || (tail -40 $(LOG_DIR)/6_eco.console; false)
 
 # Final database, netlist and parasitics
 $(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE

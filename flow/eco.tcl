@@ -109,52 +109,72 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route the nets of the cells beside them again as well
-# The detailed router rips up neighbours of a new cell and, in a trial, left some of them
-# open (DRT-0206, pins not visited). Nets with a pin within 3 um of a changed cell lose
-# their wires too and are routed again on their old guides.
-set halo [expr {3 * [$block getDbUnitsPerMicron]}]
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach window $boxes {
-    lassign $window x1 y1 x2 y2
-    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-          dict set changed_nets [$net getName] $net
-          incr neighbours
-        }
-      }
-      break
-    }
-  }
-}
 foreach net [dict values $changed_nets] {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set summary "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets routed again ($neighbours beside them)"
+set summary "ECO: $added cells added, $resized resized, $moved moved, [dict size $changed_nets] nets routed again"
 puts $summary
 
 # Route the changed nets
+# The detailed router keeps every net that still has its wires in its first passes and
+# routes only those without. It can still stop on an untouched net beside a new cell:
+# DRT-1231 (a pin without an access point) or DRT-0206 (a net left open, its name on the
+# console). Those nets lose their wires too, and the route runs again, at most three times.
+# The console is the file that make writes the session's output to (ECO_CONSOLE).
+proc broken_nets {console offset} {
+  set stream [open $console r]
+  seek $stream $offset
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    dict set nets $name 1
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_eco_congestion.rpt
+set console [expr {[info exists ::env(ECO_CONSOLE)] ? $::env(ECO_CONSOLE) : ""}]
+set routes 0
 if {[dict size $changed_nets] > 0} {
-  detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+  while 1 {
+    incr routes
+    set offset [expr {$console != "" && [file exists $console] ? [file size $console] : 0}]
+    if {![catch {detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {$routes >= 3 || $console == ""} {
+      error "ECO detailed route failed in route $routes: $message"
+    }
+    set again [broken_nets $console $offset]
+    if {[llength $again] == 0} {
+      error "ECO detailed route failed in route $routes and named no net: $message"
+    }
+    foreach name $again {
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        error "ECO detailed route named net $name, which the database does not hold"
+      }
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set changed_nets $name $net
+    }
+    puts "ECO route $routes stopped with $message: [llength $again] more nets lose their wires"
+  }
 } else {
   file copy -force $build_dir/reports/6_route_drc.rpt $build_dir/reports/6_eco_drc.rpt
 }
+set summary "$summary; detailed route runs: $routes, nets routed in all: [dict size $changed_nets]"
+puts $summary
 check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
