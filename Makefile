@@ -99,10 +99,11 @@ $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
 
 # Timing and electrical ECO on the routed database
 $(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	@$(STAMP) $@ $< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/6_eco_extract.log flow/eco_extract.tcl > /dev/null
 	ECO_CONSOLE=$(LOG_DIR)/6_eco.console $(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl > $(LOG_DIR)/6_eco.console 2>&1 || (tail -40 $(LOG_DIR)/6_eco.console; false)
 
 # Final database, netlist and parasitics

@@ -25,19 +25,13 @@ proc report_corner_slack {stage stream} {
   }
 }
 
-# Extract the routed wires
-# Each corner reads the parasitics under its own name, or the fast corner keeps estimated wires.
-proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/6_eco.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::build_dir/6_eco.spef
-  }
-}
-
 # Read the extracted wires
-extract_routed
+# The routed database was extracted in a session of its own (flow/eco_extract.tcl),
+# because extraction drops the router's patches. Each corner reads the parasitics under
+# its own name, or the fast corner keeps estimated wires.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
 set report $build_dir/reports/6_eco.rpt
 set stream [open $report w]
 report_corner_slack "routed" $stream
@@ -57,10 +51,15 @@ foreach inst [$block getInsts] {
 # over its old wires in r11, and the detailed route then stood at 665,386 violations.
 remove_fillers
 global_route -start_incremental
+
+# Move stray clock pins and delay early port registers
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_nets [move_stray_clock_pins $cts_stray_distance_um]
+delay_early_port_registers clk_core 8 BUFx4f_ASAP7_75t_L
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 
 # Legalize the new and resized cells only
@@ -109,6 +108,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+foreach name $clock_nets {
+  dict set changed_nets $name [$block findNet $name]
+}
 foreach net [dict values $changed_nets] {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -182,7 +184,13 @@ global_connect
 write_db $build_dir/6_eco.odb
 
 # Report slack on the new wires
-extract_routed
+# The database is written, so extraction may drop the patches of this session's copy.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
 set stream [open $report a]
 puts $stream $summary
 report_corner_slack "after ECO" $stream

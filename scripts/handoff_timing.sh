@@ -5,6 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 BUILD_DIR=${BUILD_DIR:-build/autoharp_nat}
 THREADS=${THREADS:-4}
+PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+export PLATFORM_DIR
 export BUILD_DIR
 work_dir=$BUILD_DIR/handoff_work
 report=$BUILD_DIR/reports/handoff_timing.rpt
