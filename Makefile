@@ -333,3 +333,16 @@ a1-equiv: $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.odb
 
 a1-equiv-fault: $(A1_DIR)/7_final.odb
 	$(EQUIV) --expect-fail --work $(A1_DIR)/equiv_fault $(BUILD_DIR)/1_synth.v $(A1_DIR)/7_final.v
+
+# Static IR drop of a sign-off run split by layer, on the worst pin of each supply net
+# The fault case runs on a copy in /tmp with VDD.current.csv cut in the middle of a line,
+# which must be refused.
+SIGNOFF_DIR ?= build/signoff
+
+.PHONY: ir-breakdown ir-breakdown-fault
+
+ir-breakdown:
+	$(PYTHON_EXE) scripts/ir_breakdown.py $(SIGNOFF_DIR)
+
+ir-breakdown-fault:
+	$(PYTHON_EXE) scripts/ir_breakdown.py --fault $(SIGNOFF_DIR)
