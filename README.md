@@ -116,6 +116,10 @@ input). It takes about three hours on eight threads, most of it in detailed rout
 (peak 27 GB, so never two detailed routes side by side on 48 GB). The ECO stage
 (`make eco`) is part of the chain: the final views read its database.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make ir-breakdown` splits the worst static drop of each supply net by layer and via
+level, from the sign-off folder in `SIGNOFF_DIR` (default `build/signoff`), and fails
+when the parts do not add up to the sign-off's own figure within 1%.
+`make ir-breakdown-fault` shows it refusing a current file cut short.
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
 
