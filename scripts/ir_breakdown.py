@@ -701,6 +701,27 @@ def breakdown_net(folder, net, args, layers, info):
     log(f"{net}: " + ", ".join(f"{key} {value}" for key, value in stats.items()))
     adjacency, distance, previous = solve_drops(network, setup)
 
+    # Check every resistor against its nodes
+    # With the analysis's resistances each segment drops exactly I*R between its nodes. A
+    # resistance set too high still leaves the sum of the path right, because the current then
+    # also reaches the node over a parallel layer, so only this check finds it.
+    slack = args.slack * 1e-6
+    mismatched = {}
+    largest_miss = 0.0
+    for edge, (a, b) in enumerate(zip(network.edge_a, network.edge_b)):
+        resistance = network.edge_resistance[edge]
+        if resistance is None:
+            continue
+        step = network.edge_current[edge] * resistance
+        miss = abs(abs(distance[a] - distance[b]) - step)
+        largest_miss = max(largest_miss, miss)
+        if miss > slack + 0.01 * step:
+            kind = network.edge_kind[edge]
+            mismatched[kind] = mismatched.get(kind, 0) + 1
+    if sum(mismatched.values()) > args.max_mismatch:
+        detail = ", ".join(f"{kind} {count}" for kind, count in sorted(mismatched.items(), key=lambda item: layer_rank(item[0])))
+        raise BreakdownError(f"{net}: {sum(mismatched.values())} segments drop other than I*R between their nodes ({detail})")
+
     # Worst pin and its node
     worst = max(pins, key=lambda pin: pin[4])
     pin_layer = "M1"
@@ -720,7 +741,7 @@ def breakdown_net(folder, net, args, layers, info):
     node = pin_node(worst[2], worst[3])
     if node is None or distance[node] == math.inf:
         raise BreakdownError(f"{net}: no traced node under the worst pin {worst[0]} at ({worst[2] / units}, {worst[3] / units})")
-    path, feed, fallbacks = trace(network, adjacency, distance, previous, node, args.slack * 1e-6)
+    path, feed, fallbacks = trace(network, adjacency, distance, previous, node, slack)
 
     # Every pin against the tool
     # A macro's pin node sits at the mean of its M4 pins, off the rails, so it is left out here.
@@ -759,7 +780,7 @@ def breakdown_net(folder, net, args, layers, info):
     return {
         "net": net, "setup": setup, "report": report, "worst": worst, "node": node, "feed": feed, "path": path,
         "parts": parts, "total": total, "tool": tool, "difference": difference, "network": network, "units": units,
-        "fallbacks": fallbacks, "errors": errors, "off_rail": off_rail, "stats": stats, "seconds": time.time() - started,
+        "fallbacks": fallbacks, "mismatched": sum(mismatched.values()), "largest_miss": largest_miss, "errors": errors, "off_rail": off_rail, "stats": stats, "seconds": time.time() - started,
     }
 
 
@@ -799,6 +820,7 @@ def format_result(result, tolerance, top):
         drop = network.edge_current[edge] * network.edge_resistance[edge]
         log(f"     {network.edge_kind[edge]:<9} {where(network.edge_a[edge])} - {where(network.edge_b[edge])}"
             f"  {1000 * network.edge_current[edge]:.4f} mA  {network.edge_resistance[edge]:.3f} ohm  {1000 * drop:.3f} mV")
+    log(f"   {len(network.edge_a)} segments against I*R: {result['mismatched']} off, largest miss {1e6 * result['largest_miss']:.2f} uV")
     errors = result["errors"]
     log(f"   {len(errors)} rail pins against the voltage file ({len(result['off_rail'])} macro pins left out): median {1e6 * statistics.median(errors):.1f} uV,"
         f" 99% {1e6 * errors[int(0.99 * (len(errors) - 1))]:.1f} uV, max {1e6 * errors[-1]:.1f} uV")
@@ -875,6 +897,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed difference of the sum from the tool's worst drop, in percent")
     parser.add_argument("--top", type=int, default=8, help="largest path segments to list")
     parser.add_argument("--slack", type=float, default=1.0, help="uV by which a step of the path may miss I*R")
+    parser.add_argument("--max-mismatch", type=int, default=0, help="segments allowed to drop other than I*R")
     parser.add_argument("--jobs", type=int, default=2, help="nets analysed at once")
     parser.add_argument("--fault", action="store_true", help="run on a truncated copy in /tmp, which must fail")
     args = parser.parse_args()
