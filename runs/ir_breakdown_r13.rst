@@ -10,7 +10,7 @@ current to the worst pin.
 What was run
 ------------
 
-``make ir-breakdown SIGNOFF_DIR=/var/cache/autoharp/signoff_r13pre`` at commit 81f8b13
+``make ir-breakdown SIGNOFF_DIR=/var/cache/autoharp/signoff_r13pre`` at commit f6e99ab
 reads the sign-off's ``ir/VDD.*`` and ``ir/VSS.*``, ``layout/final.def`` and the kit's
 tech and SRAM LEF. Both nets ran side by side in 52 s, at about 0.9 GB each.
 
@@ -30,9 +30,14 @@ current, but no resistance. The script derives each resistance as the analysis d
 Every segment found its shape, and every via pair received at least one cut, with no cut
 left over. The drop at each node is the smallest sum of I*R over any route from the M9
 feed, because a route that follows the current sums to exactly the drop and any other
-route sums to more. On all 803,911 rail pins it agrees with the voltage file to 1.5 uV
-(median 0.3 uV), within the rounding of the two files. The 16 SRAM pins sit off the
-rails and are left out of this comparison.
+route sums to more. Three results show that the resistances are the analysis's own:
+
+- Every segment drops I*R between its two nodes, within 0.60 uV on VDD (1,025,650
+  segments) and 0.86 uV on VSS (1,023,753).
+- On all 803,911 rail pins the drop agrees with the voltage file to 1.5 uV (median 0.3
+  uV), within the rounding of the two files. The 16 SRAM pins sit off the rails and are
+  left out of this comparison.
+- The path sums meet the tool's worst drop (below).
 
 From the worst node the path steps back each time to the neighbour that delivers the
 most current. Because V1 joins the M1 and M2 rails every 36 nm, other paths carry current
@@ -122,6 +127,12 @@ the middle of a line, and the script refuses it::
 A copy cut at a line boundary (the first 600,000 lines) was refused by hand because the
 feed could not be reached (``no node of the network lies in a source box``). A folder
 without an ``ir`` folder was refused with ``missing file``.
+
+The sum alone does not catch a resistance that is set too high. With the M2 sheet
+resistance raised from 0.832 to 0.9 ohm in a copy of ``VDD.tcl``, the path moved to M1
+and still summed to 13.041 mV. The segment check refused it::
+
+    ir_breakdown: FAIL VDD: 27002 segments drop other than I*R between their nodes (M1 368, V1 1866, M2 24767, V4 1)
 
 Not checked
 -----------
