@@ -140,9 +140,9 @@ Not checked
 - Only this one sign-off folder was read. The macro-feed parts (the SRAM's M4 pins and
   their V4) got their widths and cuts but were on no path.
 - The merge pitch of ten routing pitches and the order in which merged nodes are kept
-  were inferred from the analysis's behaviour. They fit this layout exactly (no cut
-  without a node pair), but another OpenROAD release may change them. If it does, the
-  cut counts, the pin comparison and the 1% check will show it.
+  follow the source of OpenROAD's power-grid analysis. They fit this layout exactly (no
+  cut without a node pair), but another OpenROAD release may change them. If it does,
+  the cut counts, the segment check and the pin comparison will show it.
 - Only the macro orientations N, S, FN and FS are read, and via definitions with
   ORIGIN, OFFSET or PATTERN, or special wiring given as RECT or POLYGON, are refused
   rather than read.
