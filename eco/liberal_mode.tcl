@@ -127,8 +127,6 @@ puts "ECO: CTRL word decoded from [join [lmap net $address_terms {$net getName}]
 # Report the slack before the change
 set before [slack_session before $input $changed_pins [iterm_names $window_loads]]
 
-eco_start_route
-
 # Hold the bit: D = reset & (CTRL write ? wdata[2] : bit)
 # With QN = !bit and the strobe in both polarities, !(write_n & QN | write & !wdata)
 # gives the held or the written value.

@@ -22,8 +22,6 @@ proc eco_open {database} {
   }
   puts "ECO: reading $database"
   read_db $database
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  apply_routing_adjustments
   set ::block [ord::get_db_block]
   set ::dbu [$::block getDbUnitsPerMicron]
   set wired 0
@@ -596,16 +594,10 @@ proc check_scan_chain {inst} {
   error "it is not on a scan chain"
 }
 
-# Open the incremental global route before the first edit
-proc eco_start_route {} {
-  if {$::eco_state(routed)} {
-    global_route -start_incremental
-  }
-}
-
 # Route the touched nets again
-# Only the touched nets lose their wires, and the router takes them on M2 to M7. A
-# placed database has no wires yet, so it is left to the full route.
+# Only the touched nets lose their wires. A session of its own routes them on M2 to M7
+# with every other net held as fixed wiring, and their new wires are copied back here.
+# A placed database has no wires yet, so it is left to the full route.
 proc eco_route {report_dir} {
   set nets [dict values $::eco_state(touched)]
   puts "ECO: [llength $::eco_state(used)] spare cells used, [llength $nets] nets touched"
@@ -625,8 +617,54 @@ proc eco_route {report_dir} {
     }
   }
   puts "ECO: destroyed the wires of $destroyed nets"
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+
+  # Route in a session of its own
+  set def_file [file join $report_dir eco_route.def]
+  set names_file [file join $report_dir eco_route_nets.txt]
+  set wires_file [file join $report_dir eco_route_wires.txt]
+  set log [file join $report_dir eco_route.log]
+  write_def $def_file
+  set stream [open $names_file w]
+  puts $stream [join [lmap net $nets {$net getName}] \n]
+  close $stream
+  file delete -force $wires_file $report_dir/6_eco_drc.rpt
+  set ::env(ECO_ROUTE_DEF) $def_file
+  set ::env(ECO_ROUTE_NETS) $names_file
+  set ::env(ECO_ROUTE_WIRES) $wires_file
+  set ::env(ECO_ROUTE_REPORTS) $report_dir
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  puts "ECO: routing in a session of its own, log $log"
+  catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl} message
+  if {![file exists $wires_file]} {
+    eco_fail "the ECO route wrote no wires, see $log"
+  }
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(ECO route:|\[INFO DRT-0199\]|\[INFO GRT-0018\]|Total wire length =|Total number of vias =)} $line]} {
+      puts "  $line"
+    }
+  }
+  close $stream
+
+  # Copy the new wires in
+  set stream [open $wires_file]
+  set copied 0
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name steps
+    set net [$::block findNet $name]
+    if {$net == "NULL" || [$net getWire] != "NULL"} {
+      eco_fail "net $name of the ECO route cannot take its wire here"
+    }
+    if {[llength $steps] > 0} {
+      copy_wire $net $steps
+      incr copied
+    }
+  }
+  close $stream
+  file delete $def_file
+  puts "ECO: copied the wires of $copied nets"
+
+  # Count the router's violations and compare the wires
   set violations 0
   if {[file exists $report_dir/6_eco_drc.rpt]} {
     set stream [open $report_dir/6_eco_drc.rpt]
@@ -635,7 +673,7 @@ proc eco_route {report_dir} {
   }
   set unrouted 0
   foreach net $nets {
-    if {[$net getWire] == "NULL" && [llength [$net getITerms]] > 1} {
+    if {[$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
       puts "ECO: net [$net getName] has no wire after routing"
     }
@@ -660,6 +698,35 @@ proc eco_route {report_dir} {
   if {$violations > 0 || $unrouted > 0} {
     eco_fail "the ECO route left $violations violations and $unrouted unrouted nets"
   }
+}
+
+# Write a wire from the steps that the route session read from its decoder
+# The steps replay in their order, so junction numbers point at the same points.
+proc copy_wire {net steps} {
+  set tech [[ord::get_db] getTech]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach step $steps {
+    set arguments [lrange $step 1 end]
+    switch [lindex $step 0] {
+      path {$encoder newPath [$tech findLayer [lindex $arguments 0]] [lindex $arguments 1]}
+      junction {$encoder newPath [lindex $arguments 0] [lindex $arguments 2]}
+      point {$encoder addPoint {*}$arguments}
+      techvia {$encoder addTechVia [$tech findVia [lindex $arguments 0]]}
+      via {
+        set via [$::block findVia [lindex $arguments 0]]
+        if {$via == "NULL"} {
+          eco_fail "via [lindex $arguments 0] of net [$net getName] is not in this block"
+        }
+        $encoder addVia $via
+      }
+      rect {$encoder addRect {*}$arguments}
+      iterm {$encoder addITerm [[$::block findInst [lindex $arguments 0]] findITerm [lindex $arguments 1]]}
+      bterm {$encoder addBTerm [$::block findBTerm [lindex $arguments 0]]}
+    }
+  }
+  $encoder end
 }
 
 # Walk the wires of some nets

@@ -88,8 +88,6 @@ foreach split {{0 1 2} {0 1 3} {0 1 4} {0 2 3} {0 2 4} {0 3 4} {1 2 3} {1 2 4} {
 # Report the slack before the change
 set before [slack_session before $input $changed_pins $changed_pins]
 
-eco_start_route
-
 # Build the reopen term from the tracker cluster
 set cluster [nets_centre [list $action_d $state_d]]
 set true_nets {}
