@@ -2,14 +2,29 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-set def_file $::env(ECO_ROUTE_DEF)
+set step $::env(ECO_ROUTE_STEP)
+set base [file rootname $::env(ECO_ROUTE_DB)]
 set report_dir $::env(ECO_ROUTE_REPORTS)
 set stream [open $::env(ECO_ROUTE_NETS)]
 set touched [split [string trim [read $stream]] \n]
 close $stream
-read_def $def_file
-set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Find the pin access points on the unchanged geometry
+# Found beside the held wiring, they moved off A0's points and put new V1 enclosures
+# on M1. Found here they are A0's. The router keeps the design of a pin_access call
+# in memory, so the wiring is held in the next session, which reads the stored points.
+if {$step == "access"} {
+  read_db $::env(ECO_ROUTE_DB)
+  pin_access
+  write_db ${base}_access.odb
+  write_def ${base}_access.def
+  puts "ECO route: access points written to ${base}_access.odb"
+  exit
+}
+read_db ${base}_access.odb
+set def_file ${base}_access.def
+set block [ord::get_db_block]
 apply_routing_adjustments
 
 # Read the router's patches from a DEF, as {layer x y dx1 dy1 dx2 dy2} by net
@@ -137,15 +152,15 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route"
 if {[llength $kept] != [llength $touched]} {
-  utl::error FLW 92 "[llength $touched] touched nets named, [llength $kept] found in $def_file"
+  utl::error FLW 92 "[llength $touched] touched nets named, [llength $kept] found"
 }
 
 # Route the touched nets
 global_route -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/6_eco_drc.rpt -no_pin_access -verbose 1
 
 # Write the new wires as the decoder reads them, with their patches from a DEF
-set routed_def [file rootname $def_file]_routed.def
+set routed_def ${base}_routed.def
 write_def $routed_def
 set new_patches [read_patches $routed_def]
 file delete $routed_def

@@ -139,13 +139,27 @@ set next [wire_spare [take_spare AND2x2 spare_*gate_* $flop_point] \
 connect_iterm $flop_d $next
 
 # Read the bit back on bit 2 of the CTRL word
-# The NOR2 stands beside the flop, so that QN drives no long wire.
+# The NOR2 stands beside the flop, so that QN drives no long wire. The capture path
+# of bit 2 had 72 ps to spare on its crossing limit, and an OR behind the AOI21 that
+# holds or loads it took 80. The OAI21 takes the AOI21's place instead: with the
+# hold term (QN & !access) from an AND2 and the read data term X as they are,
+# !(((QN & !access) | X) & !(access & CTRL word & bit)) is the old value or 1.
+set readback_gate [[net_driver $readback_d] getInst]
+if {![string match AOI21x* [[$readback_gate getMaster] getName]]} {
+  eco_fail "bus_rdata\[2\] is not loaded through an AOI21"
+}
+set readback_terms [list [[$readback_gate findITerm A1] getNet] [[$readback_gate findITerm A2] getNet]]
+set readback_data [[$readback_gate findITerm B] getNet]
 set ctrl_word [wire_spare [take_spare NOR3x1 spare_*gate_* $readback_point] \
   [list A [lindex $address_terms 0] B [lindex $address_terms 1] C [lindex $address_terms 2]] liberal_ctrl_word]
 set read_bit [wire_spare [take_spare NOR2x1 spare_*gate_* $flop_point] \
   [list A $liberal_n B $access_n] liberal_read]
-set rdata [wire_spare [take_spare AO21x1 spare_*gate_* $readback_point] \
-  [list A1 $ctrl_word A2 $read_bit B $readback_d] liberal_rdata]
+set read_n [wire_spare [take_spare NAND2x1 spare_*gate_* $readback_point] \
+  [list A $ctrl_word B $read_bit] liberal_read_n]
+set hold_term [wire_spare [take_spare AND2x2 spare_*gate_* $readback_point] \
+  [list A [lindex $readback_terms 0] B [lindex $readback_terms 1]] rdata2_hold]
+set rdata [wire_spare [take_spare OAI21x1 spare_*gate_* $readback_point] \
+  [list A1 $hold_term A2 $readback_data B $read_n] liberal_rdata]
 connect_iterm [[find_inst {bus_rdata[2]_reg}] findITerm D] $rdata
 
 # Pass the window check in liberal mode
@@ -201,6 +215,9 @@ cone_sources [concat $bus_sources $reset_sources [list data {bus_wdata[2]_reg} l
 check_function $next [truth "$reset_expression & (($write_expression & \$data) | (~$write_expression & \$lib))"] "liberal D"
 check_function $ctrl_word [truth $ctrl_word_expression] "CTRL word"
 check_function $read_bit [truth "$access_expression & \$lib"] "read-back"
+check_function $read_n [truth "~($access_expression & \$lib & $ctrl_word_expression)"] "read-back select"
+cone_sources [concat $bus_sources [list data {bus_rdata[2]_reg}]]
+check_function $hold_term [truth "~\$data & ~$access_expression"] "bus_rdata\[2\] hold term"
 
 # Route the touched nets
 check_spare_budget

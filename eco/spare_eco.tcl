@@ -618,23 +618,26 @@ proc eco_route {report_dir} {
   }
   puts "ECO: destroyed the wires of $destroyed nets"
 
-  # Route in a session of its own
-  set def_file [file join $report_dir eco_route.def]
+  # Route in sessions of their own
+  set database [file join $report_dir eco_route.odb]
   set names_file [file join $report_dir eco_route_nets.txt]
   set wires_file [file join $report_dir eco_route_wires.txt]
-  set log [file join $report_dir eco_route.log]
-  write_def $def_file
+  write_db $database
   set stream [open $names_file w]
   puts $stream [join [lmap net $nets {$net getName}] \n]
   close $stream
   file delete -force $wires_file $report_dir/6_eco_drc.rpt
-  set ::env(ECO_ROUTE_DEF) $def_file
+  set ::env(ECO_ROUTE_DB) $database
   set ::env(ECO_ROUTE_NETS) $names_file
   set ::env(ECO_ROUTE_WIRES) $wires_file
   set ::env(ECO_ROUTE_REPORTS) $report_dir
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-  puts "ECO: routing in a session of its own, log $log"
-  catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl} message
+  foreach step {access route} {
+    set log [file join $report_dir eco_route_$step.log]
+    set ::env(ECO_ROUTE_STEP) $step
+    puts "ECO: $step session, log $log"
+    catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl} message
+  }
   if {![file exists $wires_file]} {
     eco_fail "the ECO route wrote no wires, see $log"
   }
@@ -661,7 +664,7 @@ proc eco_route {report_dir} {
     }
   }
   close $stream
-  file delete $def_file
+  file delete {*}[glob -nocomplain [file rootname $database]*.odb [file rootname $database]*.def]
   puts "ECO: copied the wires of $copied nets"
 
   # Count the router's violations and compare the wires
