@@ -164,7 +164,7 @@ spare-map: final
 
 # Respin builds on the A0 database: RESPIN=a1 (both changes) or liberal
 RESPIN ?= a1
-RESPIN_DIR := build/$(DESIGN)_$(RESPIN)
+RESPIN_DIR = $(if $(filter liberal,$(RESPIN)),$(LIBERAL_DIR),$(A1_DIR))
 
 # Spare-cell map of a respin, with the spares that its changes use
 spare-map-respin:
@@ -172,10 +172,10 @@ spare-map-respin:
 
 # XOR of the respin's layers through M1 against A0, and its moved-cell fault case
 xor-base:
-	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $(BUILD_DIR)/7_final.gds $(RESPIN_DIR)/7_final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $(A0_DIR)/7_final.gds $(RESPIN_DIR)/7_final.gds
 
 xor-base-fault:
-	$(PYTHON_EXE) scripts/xor_base_layers.py --fault --threads $(THREADS) $(BUILD_DIR)/7_final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --fault --threads $(THREADS) $(A0_DIR)/7_final.gds
 
 # Layout pictures of the placed and the final block
 image: place
@@ -245,11 +245,14 @@ a1-bench-fault: a1-rtl
 # A1 respin layouts
 # The liberal window script runs on a copy of A0's final database and the TIME_WAIT
 # script on the liberal build's, and each build then gets its final views as A0 does.
-# A0_DB names the signed-off database, and no respin target rebuilds it.
-A0_DB ?= $(BUILD_DIR)/7_final.odb
+# A0_DIR holds the signed-off database, GDS and netlist, and no respin target rebuilds
+# them. Give a copy of A0 as A0_DIR rather than BUILD_DIR: A0_DB is then no target of
+# the main flow, whose stamps would start it again in a folder without them.
+A0_DIR ?= $(BUILD_DIR)
+A0_DB ?= $(A0_DIR)/7_final.odb
 LIBERAL_DIR ?= build/$(DESIGN)_liberal
 A1_DIR ?= build/$(DESIGN)_a1
-ECO_DEPENDS := eco/spare_eco.tcl $(COMMON) $(SDC_FILE)
+ECO_DEPENDS := eco/spare_eco.tcl eco/eco_route.tcl eco/eco_slack.tcl $(COMMON) $(SDC_FILE)
 
 .PHONY: liberal-layout a1-layout liberal-equiv a1-equiv a1-equiv-fault
 
@@ -295,4 +298,4 @@ a1-equiv: $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.odb
 	$(EQUIV) --work $(A1_DIR)/equiv $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.v
 
 a1-equiv-fault: $(A1_DIR)/7_final.odb
-	$(EQUIV) --expect-fail --work $(A1_DIR)/equiv_fault $(BUILD_DIR)/1_synth.v $(A1_DIR)/7_final.v
+	$(EQUIV) --expect-fail --work $(A1_DIR)/equiv_fault $(A0_DIR)/1_synth.v $(A1_DIR)/7_final.v

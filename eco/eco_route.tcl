@@ -8,7 +8,6 @@ set report_dir $::env(ECO_ROUTE_REPORTS)
 set stream [open $::env(ECO_ROUTE_NETS)]
 set touched [split [string trim [read $stream]] \n]
 close $stream
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Find the pin access points on the unchanged geometry
 # Found beside the held wiring, they moved off A0's points and put new V1 enclosures
@@ -16,6 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # in memory, so the wiring is held in the next session, which reads the stored points.
 if {$step == "access"} {
   read_db $::env(ECO_ROUTE_DB)
+  set_routing_layers -signal M2-M7 -clock M4-M7
   pin_access
   write_db ${base}_access.odb
   write_def ${base}_access.def
@@ -25,6 +25,7 @@ if {$step == "access"} {
 read_db ${base}_access.odb
 set def_file ${base}_access.def
 set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
 apply_routing_adjustments
 
 # Read the router's patches from a DEF, as {layer x y dx1 dy1 dx2 dy2} by net
@@ -135,12 +136,19 @@ proc add_segment {swire layer width from to} {
 # Hold the nets
 set held 0
 set kept {}
+set single {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   if {[$net getName] in $touched} {
-    lappend kept $net
+    # A net whose loads all moved to the new logic keeps its driver alone and no wire
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend kept $net
+    } else {
+      lappend single $net
+      $net setSpecial
+    }
     continue
   }
   if {[$net getWire] != "NULL"} {
@@ -150,9 +158,16 @@ foreach net [$block getNets] {
     $net setSpecial
   }
 }
-puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route"
-if {[llength $kept] != [llength $touched]} {
-  utl::error FLW 92 "[llength $touched] touched nets named, [llength $kept] found"
+puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, [llength $single] left with one pin"
+if {[llength $kept] + [llength $single] != [llength $touched]} {
+  utl::error FLW 92 "[llength $touched] touched nets named, [expr {[llength $kept] + [llength $single]}] found"
+}
+
+# Drop the stored route guides
+# The database keeps A0's guides of every net, and the detailed router reads them
+# beside the new ones: it then stops on pins that no guide of a held net visits.
+foreach net [$block getNets] {
+  $net clearGuides
 }
 
 # Route the touched nets

@@ -632,11 +632,26 @@ proc eco_route {report_dir} {
   set ::env(ECO_ROUTE_WIRES) $wires_file
   set ::env(ECO_ROUTE_REPORTS) $report_dir
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+  # Stop on the first session that fails
+  # Old logs are removed first, so that a stale one is never read as this run's.
   foreach step {access route} {
     set log [file join $report_dir eco_route_$step.log]
+    file delete -force $log
     set ::env(ECO_ROUTE_STEP) $step
     puts "ECO: $step session, log $log"
-    catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl} message
+    if {[catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl >/dev/null 2>@1}]} {
+      set errors {}
+      if {[file exists $log]} {
+        set stream [open $log]
+        set errors [lsearch -all -inline -regexp [split [read $stream] \n] {^(\[ERROR|Error)}]
+        close $stream
+      }
+      foreach line $errors {
+        puts "  $line"
+      }
+      eco_fail "the ECO route's $step session failed, see $log"
+    }
   }
   if {![file exists $wires_file]} {
     eco_fail "the ECO route wrote no wires, see $log"
