@@ -116,6 +116,13 @@ stand where A0 has none and 74 of A0's are gone, most of them moved by 9 nm alon
 the same pin. One of the gone ones, on ``_44887_/Y``, belongs to the net that is left
 unrouted and cannot stay.
 
+Of these 161 positions, 114 lie on pins whose connection did not change, and 47 on
+changed pins. The unchanged ones sit on touched nets with many pins, such as the tie
+nets of the spare groups and the core reset ``net6171``, which lose all their wires
+for a single load gained or lost. Keeping A0's wire of such a net, less the branch to
+a pin that left it, and routing only the new branches would leave only the vias of
+the changed pins to hold.
+
 Holding each touched pin to its A0 via was tried and is not in the scripts. With the
 preferred point of each touched pin moved onto its A0 via (120 pins, 51 more sharing a
 point of their class with another touched pin), the router stopped after its first
