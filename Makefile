@@ -21,7 +21,7 @@ OPENROAD := openroad -threads $(THREADS) -exit -no_init
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route eco eco-slew final gds handoff handoff-sdc-fault handoff-timing handoff-timing-fault signoff spare-map spare-map-respin xor-base xor-base-fault check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds handoff handoff-sdc-fault handoff-timing handoff-timing-fault signoff spare-map spare-map-respin xor-base xor-base-fault check check-floorplan check-floorplan-fault check-early check-function image ci model clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -67,7 +67,6 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
-eco-slew: $(BUILD_DIR)/6_eco_slew.odb
 final: $(BUILD_DIR)/7_final.odb
 gds: $(BUILD_DIR)/7_final.gds
 handoff: $(BUILD_DIR)/handoff/$(DESIGN)_FF.lib
@@ -107,16 +106,8 @@ $(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/6_eco_extract.log flow/eco_extract.tcl > /dev/null
 	ECO_CONSOLE=$(LOG_DIR)/6_eco.console $(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl > $(LOG_DIR)/6_eco.console 2>&1 || (tail -40 $(LOG_DIR)/6_eco.console; false)
 
-# Slew clean-up, routed with every other net held
-$(STAMP_DIR)/eco_slew: $(BUILD_DIR)/6_eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco_slew.tcl eco/spare_eco.tcl eco/eco_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-
-$(BUILD_DIR)/6_eco_slew.odb: $(STAMP_DIR)/eco_slew
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/6_eco_slew.log flow/eco_slew.tcl > $(LOG_DIR)/6_eco_slew.console 2>&1 || (tail -40 $(LOG_DIR)/6_eco_slew.console; false)
-
 # Final database, netlist and parasitics
-$(STAMP_DIR)/final: $(BUILD_DIR)/6_eco_slew.odb FORCE
+$(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final

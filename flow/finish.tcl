@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/6_eco_slew.odb
+read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 apply_platform_settings
