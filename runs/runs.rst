@@ -26,4 +26,10 @@ r10  ad8e36b  detailed route  -67.9 *   -2,598 *  -66.2 FF   0         0      6,
 r11  a42c109  GDS, sign-off   -33.2     -215.6    -61.3 FF   0         0      7,381       r11_first_full_pass.rst
 r12  f7061cb  global route    +0.1 *    n/a       -1.8 SS    GRT-0116  n/a    n/a         r12_rails_ports_hold.rst
 r13  9223176  GDS, sign-off   -35.9     -221.8    -6.1 FF    0         0      7,673       r13_closure_candidate.rst
+r14  0d080a8  ECO, sign-off   +6.2      0         +1.0 FF    0         0      7,677       r14_eco_signoff.rst
+r15  2c5e9aa  slew clean-up   -35.4 *   n/a       +4.7 FF    0         0      n/a         r15_slew_cleanup.rst
 ===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
+
+Two records sit beside the runs: ``ir_breakdown_r13.rst`` splits the static drop of
+r13's sign-off by layer, and ``a1_trial.rst`` records the respin scripts on r13's routed
+database.

@@ -6,47 +6,55 @@ connection in a four-way cuckoo key table, reads the connection record, checks t
 TCP window and state, rewrites addresses, ports, sequence and acknowledgement
 numbers with incremental checksum updates, and hands the header to the deparser
 with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
-1.2 GHz with sixteen 256x128 SRAMs. It has been routed and taken through the whole
-sign-off twice (r11 and r13), and it is not signed off.
+1.2 GHz with sixteen 256x128 SRAMs. It has been routed and taken through the whole sign-off four times (r11, r13, r14 and,
+stopped before its sign-off, r15), and it is not signed off: in r14, every check passed
+except `electrical`, with 9 pins over the slew limit at SS.
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
-The picture shows the routed block of run r13 without its filler cells: key-table
+The picture shows the final block of run r14 without its filler cells: key-table
 pairs west of the spine, record pairs east of it, the corridor between the macro rows
 and the power straps.
 
 ## Targets and results
 
-The layout figures come from run r13 (placement and tree at commit 3cac406, global
-routing at b9dc28a, detailed routing and the final views at 9223176, all by `make`
-stages in a clean worktree). The ECO stage of that run was killed before its detailed
-route finished, so the final views and the sign-off read the routed database without
-the ECO. The sign-off figures come from the whole `signoff run` on those views with the
-sources and configuration of commit 7e39825 (the pending list of r11 still in place). Its verdict was SIGNOFF FAIL with 23 checks passed. slack and electrical were open, and ir and drc failed only because they now pass under the pending rows of r11, which are removed. clocks and record failed and are now listed in `signoff/pending`. The
-recorded figures in `runs/signoff.csv` are still those of r11. Records are in `runs/`.
+The figures come from run r14: `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit
+0d080a8 (pending list of 5bcb24f) in a clean clone, with the build folder of r13, whose
+stage stamps through detailed routing were unchanged. make reused r13's routed database
+(placement and tree at 3cac406, global routing at b9dc28a, detailed routing at 9223176,
+the same content as this commit's flow) and ran the ECO stage, the final views, GDS,
+hand-off views and spare map, the whole `signoff run` and the own checks. The flow of
+this commit is that of 0d080a8: r15's slew clean-up stage was taken out again. A clean
+clone with an empty build folder rebuilt the same databases byte for byte through the
+clock tree, and the global route with an identical log (r14 record); its detailed route
+was not run beside the ECO, so the chain has not run from an empty folder to sign-off in
+one piece. `runs/signoff.csv` holds the figures of r14. Records are in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 833 ps, every corner | -35.9 ps at SS (11 endpoints, `kt_eng_rdata[268]_reg` to `match_conn[2]_reg`), met at TT, +218.7 ps at FF | sign-off `slack`, r13 | open |
-| Hold | 8 ps uncertainty, both modes | met at SS, -1.7 ps at TT (1 endpoint), -6.1 ps at FF (2 endpoints), the same in both modes | sign-off `slack`, r13 | open |
-| Tracker loop margin | 120 ps at SS | 113.2 ps into `u_tracker.t2_checks[1]_reg` | `scripts/loop_margin.tcl`, r13 | open |
+| Core clock, setup | 833 ps, every corner, both modes | +6.2 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +203.9 ps at FF; scan_shift +27.8 / +211.7 / +308.2 ps | sign-off `slack`, r14 | met |
+| Hold | 8 ps uncertainty, both modes | +11.3 ps at SS, +10.9 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r14 | met |
+| Tracker loop margin | 120 ps at SS | 125.1 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r14 | met |
+| Loop cost of the respin | kept within the margin | liberal change 50.4 ps, TIME_WAIT change 0 ps (trial on r13's routed database) | `runs/a1_trial.rst` | within 120 ps |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
 | Latency | constant, at most 16 cycles | 13 cycles for every packet | bench, `scripts/latency_check.sh` | met on RTL |
-| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | r13 | met |
-| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan, 55.45% routed | floorplan check, r13 | met |
-| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 573,694 um of wire | sign-off `routing`, r13 | met |
-| DRC | no marker | no marker beyond a stock block's (the V1.S.3 markers of r11 are gone) | sign-off `drc`, r13 | met |
-| LVS | every pin on its net | passes | sign-off `lvs`, r13 | met |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV), both at (214.5, 127.0) um | sign-off `ir`, r13 | met, 1.8% aim not reached |
-| Slew and port buffers | Liberty limits, a buffer at every port | 21 pins over 320 ps at SS (worst 383 ps), 5 at TT; every port buffered | sign-off `electrical`, r13 | open |
-| Clocks | 60 ps clock-pin slew at TT, port registers near the mean arrival | port registers up to 45.8 ps from the mean at SS (29 of 541 over 41.7 ps), one clock pin at 66.1 ps of slew at TT | sign-off `clocks`, r13 | open |
-| SLVT share | at most 28% of cells | 0.16% placed (73 cells) | `scripts/slvt_share.tcl`, r13 | met |
-| Placed cells | about 50,000 | 45,746 placed, 52,754 routed | r13 | on target |
-| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%, every placeable square; cluster spare flops on ungated leaves | `scripts/spare_density.tcl`, r13 | met |
-| Power | reported at the workload | 88.3 mW at TT (SRAMs 65.0 mW with 0.7 mW each added, clock 8.4 mW, leakage 2.1 mW) | sign-off `power`, r13 | reported |
-| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r13 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 19 of 20 (95%) | sign-off `mutants`, r13 | met |
-| A1 metal-only respin | both changes signed off | patches, bench runs and ECO scripts written; no A1 layout signed off | | open |
+| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r14 | met |
+| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan, 56.0% final | floorplan check, sign-off, r14 | met |
+| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 573,003 um of wire | sign-off `routing`, r14 | met |
+| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r14 | met |
+| LVS | every pin on its net | passes | sign-off `lvs`, r14 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV), both at (214.5, 127.0) um; two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r14 | met, 1.8% aim not reached |
+| Slew | Liberty limits (320 ps) | 9 pins over at SS (worst 344 ps), none at TT and FF | sign-off `electrical`, r14 | open |
+| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r14 | met |
+| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | 58.4 ps; 38.2 ps at SS (`ingress_data[254]_reg`) | sign-off `clocks`, r14 | met |
+| ECO stage | tens of cells, routed in minutes | 36 added, 32 resized, 196 nets; 0 violations after 1 h 16 min of detailed routing | `flow/eco.tcl`, r14 | size met, time not |
+| SLVT share | at most 28% of cells | 0.16% placed (73 cells) | `scripts/slvt_share.tcl`, r14 | met |
+| Placed cells | about 50,000 | 45,746 placed, 52,790 final | sign-off, r14 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%; cluster spare flops on ungated leaves | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r14 | met |
+| Power | reported at the workload | 88.3 mW at TT (SRAMs 65.0 mW with 0.7 mW each added, clock 8.4 mW, leakage 2.1 mW) | sign-off `power`, r14 | reported |
+| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r14 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 | sign-off `mutants`, r14 | met |
+| A1 metal-only respin | both changes signed off, base layers unchanged | both built by script (liberal 12 spare gates and 1 flop, TIME_WAIT 5 gates), equivalent to their patched RTL, 0 router violations; M1 differs from A0 (56 and 90 via enclosures); not signed off | `runs/a1_trial.rst` | open |
 
 ## What is closed and what is open
 
@@ -55,32 +63,25 @@ Closed: the interface specification, the protocol models (`make model`), the RTL
 both modes, synthesis, the floorplan with the outline held at the RTL-freeze figures,
 spare cells, scan stitching and its order by clock leaf with the shift simulation,
 placement with every port buffered, the clock tree, global and detailed routing to zero
-violations, GDS, LVS and the static IR drop.
+violations, the ECO stage on the routed database (setup, hold, clock port skew and
+clock slew), GDS, LVS, DRC, the static IR drop, the tracker loop margin, and the
+hand-off views and constraints of A0.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at SS on 11 endpoints and hold at TT and FF on 1 and 2 scan-in links (r13,
-  before the ECO). The ECO stage repaired them on the extracted wires with 20 added and
-  11 resized cells, but its detailed route of those nets and their neighbours was killed
-  before it finished (see the record of r13), so no database after the ECO exists yet.
-- 21 pins over the slew limit at SS, the same ECO's job.
-- Clock port skew and clock-pin slew: 29 port registers of `clk_core` up to
-  45.8 ps from the mean at SS (bar 41.7 ps), one clock pin at 66.1 ps at TT (r11
-  passed both). The repairs added after the tree in r13 are the likely cause, not
-  traced.
-- The tracker loop margin: 113.2 ps against 120 ps after three attempts (see
-  `signoff/pending`). The ECO's setup repair met it on the extracted wires but was not
-  routed.
-- `runs/signoff.csv` still holds r11's figures, and the static drop meets 2% but not the
-  1.8% aim; its split over rails, straps and vias was not measured.
-- The A1 respin: the RTL patches (`eco/*.patch`), their bench runs, the ECO scripts
-  (`eco/*.tcl`), the respin sign-off configurations, the base-layer XOR and the
-  hand-off SDC are written, but no A1 or liberal-only layout has been signed off, and
-  no `v1.0` tag exists.
-
-The block is not signed off. `make signoff` from a clean checkout has not been run in
-one piece: r13 was built stage by stage with `make` in a clean worktree, and the
-sign-off was run by hand on its views.
+- Slew: 9 pins over 320 ps at SS (worst 344 ps). The ECO's repair saw no
+  violator with its 5% margin on the flow's extraction. A clean-up stage after the ECO
+  (r15) made slew worse and was taken out again; the fix belongs in the repair at
+  global route, with a margin for the gap between the flow's and sign-off's slew, and
+  needs a new detailed route.
+- The ECO stage's detailed route takes 1 h 16 min (its first passes cover the whole
+  die). The held-wiring route of the respin scripts took 15 min for 139 nets but is
+  not yet used by the stage.
+- `make signoff` has not run from an empty build folder in one piece (see above).
+- The static drop meets 2% but not the 1.8% aim.
+- The A1 respin: both changes are built by script, but M1 differs from A0 at V1 via
+  enclosures, so neither respin can pass the frozen base layers; neither is signed off,
+  and no `v1.0` tag exists.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
@@ -112,9 +113,13 @@ hand-off constraint check, and prints a pass and fail count. The flow alone is
 `make model` runs the Murphi models (outside CI). `make signoff` builds every
 stage to GDS and the hand-off views and then runs the whole `signoff` and the own
 checks (`scripts/run_own_checks.sh`, and with `--fault` each check on its bad
-input). It takes about three hours on eight threads, most of it in detailed routing
-(peak 27 GB, so never two detailed routes side by side on 48 GB). The ECO stage
-(`make eco`) is part of the chain: the final views read its database.
+input). It takes about four hours on eight threads, most of it in the detailed route
+(about 80 min, peak 27 GB) and the ECO stage's (76 min, peak 33.6 GB), so never run two
+detailed routes side by side on 48 GB. The ECO stage (`make eco`) is part of the chain:
+it extracts the routed database in a session of its own (`flow/eco_extract.tcl`),
+moves stray clock pins, buffers early port registers (`flow/eco_clock.tcl`), repairs
+slew, setup and hold, and routes the changed nets, and the final views read its
+database.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 `make ir-breakdown` splits the worst static drop of each supply net by layer and via
 level, from the sign-off folder in `SIGNOFF_DIR` (default `build/signoff`), and fails
