@@ -9,25 +9,6 @@ set stream [open $::env(ECO_ROUTE_NETS)]
 set touched [split [string trim [read $stream]] \n]
 close $stream
 
-# Find the pin access points on the unchanged geometry
-# Found beside the held wiring, they moved off A0's points and put new V1 enclosures
-# on M1. Found here they are A0's. The router keeps the design of a pin_access call
-# in memory, so the wiring is held in the next session, which reads the stored points.
-if {$step == "access"} {
-  read_db $::env(ECO_ROUTE_DB)
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  pin_access
-  write_db ${base}_access.odb
-  write_def ${base}_access.def
-  puts "ECO route: access points written to ${base}_access.odb"
-  exit
-}
-read_db ${base}_access.odb
-set def_file ${base}_access.def
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
-apply_routing_adjustments
-
 # Read the router's patches from a DEF, as {layer x y dx1 dy1 dx2 dy2} by net
 # The wire decoder gives no patch geometry through Tcl, so the patches are taken
 # from the DEF's "NEW layer ( x y ) RECT ( dx1 dy1 dx2 dy2 )" lines, in wire order.
@@ -55,30 +36,28 @@ proc read_patches {def_file} {
   close $stream
   return $patches
 }
-set patches [read_patches $def_file]
-puts "ECO route: [tcl::mathop::+ 0 {*}[lmap list [dict values $patches] {llength $list}]] patches read from the DEF"
 
-# Hold every other net as special wiring
-# Held as ordinary wires, every net of the block went through each router worker,
-# and one pass over the die took 51 minutes and 27 GB. As special wires they are
-# fixed shapes that the router keeps clear of. A segment covers its width and extends
-# by half of it, or by the extension given at its point, as in DEF.
-proc hold_net {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
+# Decode a wire into segments, vias and patches
+# A segment is {segment layer width type x1 y1 ext1 x2 y2 ext2}, with an empty
+# extension where the wire takes the default of half its width. A via is
+# {via|techvia name type x y bottom top}, a patch {patch layer x y dx1 dy1 dx2 dy2}.
+proc wire_elements {net} {
+  set elements {}
   set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
+  $decoder begin [$net getWire]
   set layer NULL
   set width 0
+  set type ""
   set point {}
   set junctions [dict create]
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
       set layer [$decoder getLayer]
       set width [$layer getWidth]
+      set type [$decoder getWireType]
       set point {}
       if {$opcode != $odb::dbWireDecoder_PATH} {
-        set point [list {*}[dict get $junctions [$decoder getJunctionValue]] [expr {$width / 2}]]
+        set point [list {*}[dict get $junctions [$decoder getJunctionValue]] {}]
       }
     } elseif {$opcode == $odb::dbWireDecoder_RULE} {
       set width [[$decoder getRule] getWidth]
@@ -86,81 +65,621 @@ proc hold_net {net} {
       if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
         set next [$decoder getPoint_ext]
       } else {
-        set next [list {*}[$decoder getPoint] [expr {$width / 2}]]
+        set next [list {*}[$decoder getPoint] {}]
       }
       if {[llength $point] == 3 && [lrange $next 0 1] != [lrange $point 0 1]} {
-        add_segment $swire $layer $width $point $next
+        lappend elements [list segment [$layer getName] $width $type {*}$point {*}$next]
       }
       set point $next
       dict set junctions [$decoder getJunctionId] [lrange $point 0 1]
     } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      odb::dbSBox_create $swire $via [lindex $point 0] [lindex $point 1] NONE
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set kind techvia
+      } else {
+        set via [$decoder getVia]
+        set kind via
+      }
       set bottom [$via getBottomLayer]
-      set layer [expr {[$layer getName] == [$bottom getName] ? [$via getTopLayer] : $bottom}]
+      set top [$via getTopLayer]
+      lassign $point x y
+      lappend elements [list $kind [$via getName] $type $x $y [$bottom getName] [$top getName]]
+      set layer [expr {[$layer getName] == [$bottom getName] ? $top : $bottom}]
       set width [$layer getWidth]
-      set point [list [lindex $point 0] [lindex $point 1] [expr {$width / 2}]]
-      dict set junctions [$decoder getJunctionId] [lrange $point 0 1]
+      set point [list $x $y {}]
+      dict set junctions [$decoder getJunctionId] [list $x $y]
     }
   }
-  set tech [[ord::get_db] getTech]
   if {[dict exists $::patches [$net getName]]} {
     foreach patch [dict get $::patches [$net getName]] {
-      lassign $patch layer x y x1 y1 x2 y2
-      odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      lappend elements [list patch {*}$patch]
     }
   }
-  odb::dbWire_destroy $wire
+  return $elements
+}
+
+# Boxes of some elements, as {layer x1 y1 x2 y2}
+# A segment covers its width and extends by half of it, or by its own extension,
+# as in DEF. Via boxes come from the via's definition.
+proc element_boxes {elements} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach element $elements {
+    switch [lindex $element 0] {
+      segment {
+        lassign $element - layer width - x1 y1 e1 x2 y2 e2
+        set half [expr {$width / 2}]
+        set e1 [expr {$e1 == "" ? $half : $e1}]
+        set e2 [expr {$e2 == "" ? $half : $e2}]
+        if {$y1 == $y2} {
+          if {$x1 > $x2} {
+            lassign [list $x2 $e2 $x1 $e1] x1 e1 x2 e2
+          }
+          lappend boxes [list $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}]]
+        } elseif {$x1 == $x2} {
+          if {$y1 > $y2} {
+            lassign [list $y2 $e2 $y1 $e1] y1 e1 y2 e2
+          }
+          lappend boxes [list $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}]]
+        } else {
+          utl::error FLW 91 "a wire segment at ($x1, $y1) is not Manhattan"
+        }
+      }
+      via -
+      techvia {
+        lassign $element kind name - x y
+        set via [expr {$kind == "techvia" ? [$tech findVia $name] : [$block findVia $name]}]
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      patch {
+        lassign $element - layer x y x1 y1 x2 y2
+        lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Hold some elements as special wiring of a net
+# Vias keep their definition, so that the router sees their cuts. With layers given,
+# only boxes on those layers are held.
+proc hold_elements {net elements {layers {}}} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach element $elements {
+    if {[lindex $element 0] in {via techvia} && $layers == {}} {
+      lassign $element kind name - x y
+      set via [expr {$kind == "techvia" ? [$tech findVia $name] : [$block findVia $name]}]
+      odb::dbSBox_create $swire $via $x $y NONE
+      continue
+    }
+    foreach box [element_boxes [list $element]] {
+      lassign $box layer x1 y1 x2 y2
+      if {$layers == {} || $layer in $layers} {
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
+  }
   $net setSpecial
 }
 
-proc add_segment {swire layer width from to} {
-  lassign $from x1 y1 e1
-  lassign $to x2 y2 e2
-  set half [expr {$width / 2}]
-  if {$y1 == $y2} {
-    if {$x1 > $x2} {
-      lassign [list $x2 $e2 $x1 $e1] x1 e1 x2 e2
-    }
-    odb::dbSBox_create $swire $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}] NONE
-  } elseif {$x1 == $x2} {
-    if {$y1 > $y2} {
-      lassign [list $y2 $e2 $y1 $e1] y1 e1 y2 e2
-    }
-    odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}] NONE
-  } else {
-    utl::error FLW 91 "wire of [[$swire getNet] getName] is not Manhattan"
+# Shapes of a pin on the die, as {layer x1 y1 x2 y2}
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] x y
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 94 "[$inst getName] is placed $orient, which the pin shapes do not cover"
   }
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer == "NULL" || [$layer getType] != "ROUTING"} {
+        continue
+      }
+      set xl [$box xMin]
+      set yl [$box yMin]
+      set xh [$box xMax]
+      set yh [$box yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {-$xh}] [expr {-$xl}]] xl xh
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {-$yh}] [expr {-$yl}]] yl yh
+      }
+      lappend shapes [list [$layer getName] [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}]]
+    }
+  }
+  return $shapes
 }
 
-# Hold the nets
-set held 0
-set kept {}
-set single {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getName] in $touched} {
-    # A net whose loads all moved to the new logic keeps its driver alone and no wire
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend kept $net
-    } else {
-      lappend single $net
-      $net setSpecial
+# Keep the part of a touched net's wire that serves its remaining pins
+# The V1 vias on pins that stay on the net are the terminals. Every branch that
+# ends elsewhere, as at a pin that left the net, is cut back to the last junction.
+# A point inside another segment of its layer splits that segment, so that the
+# wire's graph sees T junctions. Returns the kept parts as element lists, the pins
+# they serve and the elements cut away.
+proc kept_wire {net elements {blocked {}}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    foreach shape [pin_shapes $iterm] {
+      lappend pins [list $iterm {*}$shape]
     }
+  }
+
+  # Collect the points of each layer
+  set points [dict create]
+  foreach element $elements {
+    switch [lindex $element 0] {
+      segment {
+        lassign $element - layer - - x1 y1 - x2 y2
+        dict lappend points $layer [list $x1 $y1] [list $x2 $y2]
+      }
+      via -
+      techvia {
+        lassign $element - - - x y bottom top
+        dict lappend points $bottom [list $x $y]
+        dict lappend points $top [list $x $y]
+      }
+    }
+  }
+
+  # Split the segments at the points inside them
+  set edges {}
+  set patches {}
+  foreach element $elements {
+    switch [lindex $element 0] {
+      segment {
+        lassign $element - layer width type x1 y1 e1 x2 y2 e2
+        set inside {}
+        foreach point [lsort -unique [dict get $points $layer]] {
+          lassign $point x y
+          if {$x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2)} {
+            lappend inside [list $y $x $y]
+          } elseif {$y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2)} {
+            lappend inside [list $x $x $y]
+          }
+        }
+        set from [list $x1 $y1 $e1]
+        set order [expr {($x1 == $x2 && $y1 < $y2) || ($y1 == $y2 && $x1 < $x2) ? "-increasing" : "-decreasing"}]
+        foreach point [lsort -real -index 0 $order $inside] {
+          set to [list {*}[lrange $point 1 2] {}]
+          lappend edges [list segment $layer $width $type {*}$from {*}$to]
+          set from $to
+        }
+        lappend edges [list segment $layer $width $type {*}$from $x2 $y2 $e2]
+      }
+      patch {
+        lappend patches $element
+      }
+      default {
+        lappend edges $element
+      }
+    }
+  }
+
+  # Build the graph and mark the terminals
+  # A terminal is a point of the wire inside a pin shape of its own layer: a V1 via
+  # on an M1 pin, or the end of an M2 segment on an M2 pin.
+  set adjacent [dict create]
+  set ends {}
+  foreach edge $edges {
+    if {[lindex $edge 0] == "segment"} {
+      lassign $edge - layer - - x1 y1 - x2 y2
+      set pair [list "$layer $x1 $y1" "$layer $x2 $y2"]
+    } else {
+      lassign $edge - - - x y bottom top
+      set pair [list "$bottom $x $y" "$top $x $y"]
+    }
+    set index [llength $ends]
+    lappend ends $pair
+    foreach node $pair {
+      dict lappend adjacent $node $index
+    }
+  }
+  set terminals [dict create]
+  foreach node [dict keys $adjacent] {
+    lassign $node layer x y
+    foreach pin $pins {
+      lassign $pin iterm pin_layer xl yl xh yh
+      if {$pin_layer == $layer && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+        dict lappend terminals $node $iterm
+      }
+    }
+  }
+
+  # Cut the blocked edges, then the branches that end at no terminal
+  # A blocked box is a via kept for another net that A0's wire of this net ran over.
+  # Every edge above M1 that touches one is cut, and the V1 vias on terminals stay.
+  set alive {}
+  foreach edge $edges {
+    set live 1
+    if {$blocked != {} && !([lindex $edge 0] != "segment" && [lindex $edge 5] == "M1")} {
+      foreach box [element_boxes [list $edge]] {
+        lassign $box layer x1 y1 x2 y2
+        foreach block_box $blocked {
+          lassign $block_box block_layer bx1 by1 bx2 by2
+          if {$layer == $block_layer && $x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+            set live 0
+          }
+        }
+      }
+    }
+    lappend alive $live
+  }
+  set pinned {}
+  foreach edge $edges pair $ends {
+    lappend pinned [expr {[lindex $edge 0] != "segment" && [lindex $edge 5] == "M1" && [dict exists $terminals [lindex $pair 0]]}]
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {node indices} $adjacent {
+      if {[dict exists $terminals $node]} {
+        continue
+      }
+      set live [lmap index $indices {expr {[lindex $alive $index] ? $index : [continue]}}]
+      if {[llength $live] == 1 && ![lindex $pinned [lindex $live 0]]} {
+        lset alive [lindex $live 0] 0
+        set changed 1
+      }
+    }
+  }
+
+  # Group the live edges into connected parts
+  set part_of [dict create]
+  set parts {}
+  set cut {}
+  foreach edge $edges pair $ends live $alive {
+    if {!$live} {
+      lappend cut $edge
+      continue
+    }
+    if {[dict exists $part_of [lindex $pair 0]]} {
+      continue
+    }
+    set part [llength $parts]
+    set queue [list [lindex $pair 0]]
+    set members {}
+    dict set part_of [lindex $pair 0] $part
+    while {$queue != {}} {
+      set queue [lassign $queue node]
+      foreach next_index [dict get $adjacent $node] {
+        if {![lindex $alive $next_index] || $next_index in $members} {
+          continue
+        }
+        lappend members $next_index
+        foreach other [lindex $ends $next_index] {
+          if {![dict exists $part_of $other]} {
+            dict set part_of $other $part
+            lappend queue $other
+          }
+        }
+      }
+    }
+    lappend parts [lmap member [lsort -integer $members] {lindex $edges $member}]
+  }
+
+  # Give each part the patches on it, and find the pins that the parts reach
+  set boxes {}
+  foreach part $parts number [lsearch -all $parts *] {
+    foreach box [element_boxes [lsearch -all -inline -index 0 $part segment]] {
+      lappend boxes [list $number {*}$box]
+    }
+  }
+  foreach patch $patches {
+    lassign $patch - layer x y
+    set number -1
+    if {[dict exists $part_of "$layer $x $y"]} {
+      set number [dict get $part_of "$layer $x $y"]
+    }
+    foreach box $boxes {
+      lassign $box box_number box_layer x1 y1 x2 y2
+      if {$number < 0 && $box_layer == $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set number $box_number
+      }
+    }
+    if {$number >= 0} {
+      lset parts $number [concat [lindex $parts $number] [list $patch]]
+    } else {
+      lappend cut $patch
+    }
+  }
+  set served {}
+  dict for {node iterms} $terminals {
+    if {[dict exists $part_of $node]} {
+      lappend served {*}$iterms
+    }
+  }
+  if {[llength [lsort -unique $served]] < 2} {
+    return [list {} {} [concat $edges $patches]]
+  }
+  return [list $parts [lsort -unique $served] $cut]
+}
+
+# Steps that write some elements as a wire, one path each
+proc element_steps {elements} {
+  set steps {}
+  foreach element $elements {
+    switch [lindex $element 0] {
+      segment {
+        lassign $element - layer - type x1 y1 e1 x2 y2 e2
+        lappend steps [list path $layer $type] [list point $x1 $y1 {*}$e1] [list point $x2 $y2 {*}$e2]
+      }
+      via -
+      techvia {
+        lassign $element kind name type x y bottom
+        lappend steps [list path $bottom $type] [list point $x $y] [list $kind $name]
+      }
+      patch {
+        lassign $element - layer x y x1 y1 x2 y2
+        lappend steps [list path $layer ROUTED] [list point $x $y] [list rect $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $steps
+}
+
+# Sort the touched nets by what is kept of their A0 wires
+# A net keeps the wire that serves its remaining pins. A pin that came from another
+# touched net, or is the last one left on its own, keeps its A0 V1 via and the
+# patches on it. Where that via lies under another net's kept wire, as on a tie
+# net's M2 trunk, the other net's wire is cut around it. With nothing new to connect
+# a net is not routed at all. Otherwise only the new pins are routed, to anchor ports
+# on the net, one for each kept part, whose pins are the part above M1, so that the
+# router enters no kept pin. Returns {kind parts pins} by net: route, keep or anchor,
+# the kept parts as element lists, and the pins that they serve.
+proc sort_touched {} {
+  set block [ord::get_db_block]
+  set results [dict create]
+  set pins {}
+  foreach name $::touched {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      foreach shape [pin_shapes $iterm] {
+        if {[lindex $shape 0] == "M1"} {
+          lappend pins [list $iterm {*}$shape]
+        }
+      }
+    }
+    if {[$net getWire] == "NULL"} {
+      dict set results $name [list {} {} {}]
+    } else {
+      dict set results $name [kept_wire $net [wire_elements $net]]
+    }
+  }
+
+  # Find the cut V1 vias that stand on a touched pin not served on its own net
+  set inherited [dict create]
+  dict for {name result} $results {
+    set cut [lindex $result 2]
+    set cut_patches [lsearch -all -inline -index 0 $cut patch]
+    foreach element $cut {
+      if {[lindex $element 0] ni {via techvia} || [lindex $element 5] != "M1"} {
+        continue
+      }
+      lassign $element - - - x y - top
+      foreach pin $pins {
+        lassign $pin iterm - xl yl xh yh
+        if {$x < $xl || $x > $xh || $y < $yl || $y > $yh || [dict exists $inherited $iterm]} {
+          continue
+        }
+        if {$iterm in [lindex [dict get $results [[$iterm getNet] getName]] 1]} {
+          continue
+        }
+        set stack [list $element]
+        foreach patch $cut_patches {
+          lassign $patch - layer patch_x patch_y
+          if {$patch_x == $x && $patch_y == $y && $layer in [list M1 $top]} {
+            lappend stack $patch
+          }
+        }
+        dict set inherited $iterm $stack
+      }
+    }
+  }
+
+  # Cut the kept wires of other nets around the inherited vias
+  set upper [dict create]
+  dict for {iterm stack} $inherited {
+    dict set upper $iterm [lsearch -all -inline -not -index 0 [element_boxes $stack] M1]
+  }
+  dict for {name result} $results {
+    set blocked {}
+    set net_boxes [lsearch -all -inline -not -index 0 [element_boxes [concat {*}[lindex $result 0]]] M1]
+    dict for {iterm boxes} $upper {
+      if {[[$iterm getNet] getName] != $name && [boxes_touch $boxes $net_boxes]} {
+        lappend blocked {*}$boxes
+      }
+    }
+    if {$blocked != {}} {
+      set net [$block findNet $name]
+      dict set results $name [kept_wire $net [wire_elements $net] $blocked]
+      puts "ECO route: $name cut around the A0 vias kept for other nets"
+    }
+  }
+
+  # Drop an inherited via that still touches another net's kept wire
+  dict for {iterm boxes} $upper {
+    set own [[$iterm getNet] getName]
+    dict for {name result} $results {
+      if {$name != $own && [dict exists $inherited $iterm] &&
+          [boxes_touch $boxes [lsearch -all -inline -not -index 0 [element_boxes [concat {*}[lindex $result 0]]] M1]]} {
+        puts "ECO route: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gives up its A0 via, which touches $name"
+        dict unset inherited $iterm
+      }
+    }
+  }
+
+  # Sort the nets
+  set sorted [dict create]
+  foreach name $::touched {
+    set net [$block findNet $name]
+    lassign [dict get $results $name] parts served
+    set plain {}
+    foreach iterm [$net getITerms] {
+      if {$iterm in $served} {
+        continue
+      }
+      if {[dict exists $inherited $iterm]} {
+        lappend parts [dict get $inherited $iterm]
+        lappend served $iterm
+      } else {
+        lappend plain $iterm
+      }
+    }
+    if {$parts == {}} {
+      set kind route
+    } elseif {[llength $parts] == 1 && $plain == {} && [llength [$net getBTerms]] == 0} {
+      set kind keep
+    } else {
+      set kind anchor
+    }
+    dict set sorted $name [list $kind $parts $served]
+  }
+  return $sorted
+}
+
+# Whether any box of one list touches one of the other on the same layer
+proc boxes_touch {first second} {
+  foreach a $first {
+    lassign $a layer ax1 ay1 ax2 ay2
+    foreach b $second {
+      lassign $b b_layer bx1 by1 bx2 by2
+      if {$layer == $b_layer && $ax1 <= $bx2 && $ax2 >= $bx1 && $ay1 <= $by2 && $ay2 >= $by1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Find the pin access points on the unchanged geometry
+# Found beside the held wiring, they moved off A0's points and put new V1 enclosures
+# on M1. Found here they are A0's. The router keeps the design of a pin_access call
+# in memory, so the wiring is held in the next session, which reads the stored points.
+# The anchor ports are made here, because their access points are found here too.
+if {$step == "access"} {
+  read_db $::env(ECO_ROUTE_DB)
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  write_def ${base}_wires.def
+  set patches [read_patches ${base}_wires.def]
+  file delete ${base}_wires.def
+  set tech [[ord::get_db] getTech]
+  set counts [dict create route 0 keep 0 anchor 0]
+  dict for {name entry} [sort_touched] {
+    lassign $entry kind parts served
+    dict incr counts $kind
+    set net [$block findNet $name]
+    puts "ECO route: $name $kind, [llength $parts] kept parts serve [llength $served] of [llength [$net getITerms]] pins"
+    if {$kind != "anchor"} {
+      continue
+    }
+    $net setDoNotTouch 0
+    set index 0
+    foreach part $parts {
+      set bterm [odb::dbBTerm_create $net eco_anchor_${name}_$index]
+      $bterm setSigType SIGNAL
+      $bterm setIoType INOUT
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [element_boxes $part] {
+        lassign $box layer x1 y1 x2 y2
+        set layer [$tech findLayer $layer]
+        if {[$layer getType] == "ROUTING" && [$layer getName] != "M1"} {
+          odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        }
+      }
+      $bpin setPlacementStatus FIRM
+      incr index
+    }
+  }
+  puts "ECO route: [dict get $counts route] nets routed whole, [dict get $counts keep] kept as they are, [dict get $counts anchor] with anchors"
+  pin_access
+  write_db ${base}_access.odb
+  write_def ${base}_access.def
+  puts "ECO route: access points written to ${base}_access.odb"
+  exit
+}
+read_db ${base}_access.odb
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+apply_routing_adjustments
+set patches [read_patches ${base}_access.def]
+puts "ECO route: [tcl::mathop::+ 0 {*}[lmap list [dict values $patches] {llength $list}]] patches read from the DEF"
+
+# Sort the touched nets before anything is held
+set sorted [sort_touched]
+
+# Hold every other net as special wiring
+# Held as ordinary wires, every net of the block went through each router worker,
+# and one pass over the die took 51 minutes and 27 GB. As special wires they are
+# fixed shapes that the router keeps clear of.
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $touched} {
     continue
   }
   if {[$net getWire] != "NULL"} {
-    hold_net $net
+    hold_elements $net [wire_elements $net]
+    odb::dbWire_destroy [$net getWire]
     incr held
   } else {
     $net setSpecial
   }
 }
-puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, [llength $single] left with one pin"
-if {[llength $kept] + [llength $single] != [llength $touched]} {
-  utl::error FLW 92 "[llength $touched] touched nets named, [expr {[llength $kept] + [llength $single]}] found"
+
+# Set up the touched nets
+# The nets and cells lose their dont_touch marks here, which only this session's
+# copy of the database sees. A kept net is held whole, and a net left with one pin
+# and no kept via is left without a wire. An anchored net gives its kept pins to a
+# held net of their own with the kept parts' M1 shapes and cuts, and keeps its new
+# pins and its anchors, whose pins are the rest of the kept parts.
+set kept {}
+set single {}
+set kept_steps [dict create]
+foreach name $touched {
+  set net [$block findNet $name]
+  lassign [dict get $sorted $name] kind parts served
+  set elements [concat {*}$parts]
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$kind == "route" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend single $net
+    $net setSpecial
+    continue
+  }
+  dict set kept_steps $name [element_steps $elements]
+  if {$kind == "keep"} {
+    hold_elements $net $elements
+    continue
+  }
+  if {$kind == "anchor"} {
+    set holder [odb::dbNet_create $block eco_hold_$name]
+    $net setDoNotTouch 0
+    foreach iterm $served {
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $holder
+    }
+    set cuts [lmap layer [[[ord::get_db] getTech] getLayers] {
+      expr {[$layer getType] == "CUT" ? [$layer getName] : [continue]}
+    }]
+    hold_elements $holder $elements [list M1 {*}$cuts]
+  }
+  lappend kept $net
+}
+set reused [llength [lsearch -all -not [dict values $kept_steps] {}]]
+puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, $reused keep part of their A0 wire, [llength $single] left with one pin"
+if {[llength $kept] + [llength $single] + [llength [lsearch -all [dict values $sorted] keep*]] != [llength $touched]} {
+  utl::error FLW 92 "[llength $touched] touched nets named, not all of them set up"
 }
 
 # Drop the stored route guides
@@ -175,38 +694,46 @@ global_route -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -no_pin_access -verbose 1
 
 # Write the new wires as the decoder reads them, with their patches from a DEF
+# The kept part of A0's wire follows the new one, so that junction numbers of the
+# new wire stay as they were read.
 set routed_def ${base}_routed.def
 write_def $routed_def
 set new_patches [read_patches $routed_def]
 file delete $routed_def
 set stream [open $::env(ECO_ROUTE_WIRES) w]
-foreach net $kept {
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    puts $stream [list [$net getName] {}]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net in $single} {
     continue
   }
   set steps {}
-  set net_patches [expr {[dict exists $new_patches [$net getName]] ? [dict get $new_patches [$net getName]] : {}}]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch $opcode \
-      $odb::dbWireDecoder_PATH {lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]} \
-      $odb::dbWireDecoder_JUNCTION {lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]} \
-      $odb::dbWireDecoder_POINT {lappend steps [list point {*}[$decoder getPoint]]} \
-      $odb::dbWireDecoder_POINT_EXT {lappend steps [list point {*}[$decoder getPoint_ext]]} \
-      $odb::dbWireDecoder_TECH_VIA {lappend steps [list techvia [[$decoder getTechVia] getName]]} \
-      $odb::dbWireDecoder_VIA {lappend steps [list via [[$decoder getVia] getName]]} \
-      $odb::dbWireDecoder_RECT {
-        lappend steps [list rect {*}[lrange [lindex $net_patches 0] 3 6]]
-        set net_patches [lrange $net_patches 1 end]
-      } \
-      $odb::dbWireDecoder_ITERM {lappend steps [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]]} \
-      $odb::dbWireDecoder_BTERM {lappend steps [list bterm [[$decoder getBTerm] getName]]} \
-      default {utl::error FLW 93 "wire of [$net getName] has opcode $opcode, which the copy does not carry"}
+  set wire [expr {$net in $kept ? [$net getWire] : "NULL"}]
+  if {$wire != "NULL"} {
+    set net_patches [expr {[dict exists $new_patches $name] ? [dict get $new_patches $name] : {}}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch $opcode \
+        $odb::dbWireDecoder_PATH {lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]} \
+        $odb::dbWireDecoder_JUNCTION {lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]} \
+        $odb::dbWireDecoder_POINT {lappend steps [list point {*}[$decoder getPoint]]} \
+        $odb::dbWireDecoder_POINT_EXT {lappend steps [list point {*}[$decoder getPoint_ext]]} \
+        $odb::dbWireDecoder_TECH_VIA {lappend steps [list techvia [[$decoder getTechVia] getName]]} \
+        $odb::dbWireDecoder_VIA {lappend steps [list via [[$decoder getVia] getName]]} \
+        $odb::dbWireDecoder_RECT {
+          lappend steps [list rect {*}[lrange [lindex $net_patches 0] 3 6]]
+          set net_patches [lrange $net_patches 1 end]
+        } \
+        $odb::dbWireDecoder_ITERM {lappend steps [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]]} \
+        $odb::dbWireDecoder_BTERM {
+          if {![string match eco_anchor_* [[$decoder getBTerm] getName]]} {
+            lappend steps [list bterm [[$decoder getBTerm] getName]]
+          }
+        } \
+        default {utl::error FLW 93 "wire of $name has opcode $opcode, which the copy does not carry"}
+    }
   }
-  puts $stream [list [$net getName] $steps]
+  puts $stream [list $name [concat $steps [dict get $kept_steps $name]]]
 }
 close $stream
-puts "ECO route: wrote the wires of [llength $kept] nets"
+puts "ECO route: wrote the wires of [dict size $kept_steps] nets"

@@ -595,8 +595,9 @@ proc check_scan_chain {inst} {
 }
 
 # Route the touched nets again
-# Only the touched nets lose their wires. A session of its own routes them on M2 to M7
-# with every other net held as fixed wiring, and their new wires are copied back here.
+# Only the touched nets are routed. Each keeps the part of its A0 wire that serves
+# its remaining pins, and a session of its own routes the new pins on M2 to M7 with
+# every other net held as fixed wiring. The wires are copied back here.
 # A placed database has no wires yet, so it is left to the full route.
 proc eco_route {report_dir} {
   set nets [dict values $::eco_state(touched)]
@@ -609,6 +610,14 @@ proc eco_route {report_dir} {
     return
   }
   lassign [wire_walk $nets] before_um before_vias m1_before
+
+  # Route in sessions of their own
+  # The route database keeps A0's wires of the touched nets, so that the route
+  # session can keep what serves their remaining pins.
+  set database [file join $report_dir eco_route.odb]
+  set names_file [file join $report_dir eco_route_nets.txt]
+  set wires_file [file join $report_dir eco_route_wires.txt]
+  write_db $database
   set destroyed 0
   foreach net $nets {
     if {[$net getWire] != "NULL"} {
@@ -617,12 +626,6 @@ proc eco_route {report_dir} {
     }
   }
   puts "ECO: destroyed the wires of $destroyed nets"
-
-  # Route in sessions of their own
-  set database [file join $report_dir eco_route.odb]
-  set names_file [file join $report_dir eco_route_nets.txt]
-  set wires_file [file join $report_dir eco_route_wires.txt]
-  write_db $database
   set stream [open $names_file w]
   puts $stream [join [lmap net $nets {$net getName}] \n]
   close $stream
@@ -656,13 +659,15 @@ proc eco_route {report_dir} {
   if {![file exists $wires_file]} {
     eco_fail "the ECO route wrote no wires, see $log"
   }
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(ECO route:|\[INFO DRT-0199\]|\[INFO GRT-0018\]|Total wire length =|Total number of vias =)} $line]} {
-      puts "  $line"
+  foreach step {access route} {
+    set stream [open [file join $report_dir eco_route_$step.log]]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^(ECO route:|\[INFO DRT-0199\]|\[INFO GRT-0018\]|Total wire length =|Total number of vias =)} $line]} {
+        puts "  $line"
+      }
     }
+    close $stream
   }
-  close $stream
 
   # Copy the new wires in
   set stream [open $wires_file]
