@@ -1,77 +1,91 @@
-A1 trial: liberal and A1 layouts on the r13 routed database
-===========================================================
+A1 trial: liberal and A1 layouts on the final A0 database
+=========================================================
 
-Both respin scripts ran end to end at commit 7e6571b with four threads::
+Both respins now start from A0's final database, which is r13's build after the
+timing ECO (``7_final.odb`` with its GDS, netlist and synthesis netlist). A copy of
+those files serves as ``A0_DIR``, so that no respin target can write into A0's build.
+The kept-wire builds ran at commit 81bf17d, with at most four threads::
 
-    make liberal-layout a1-layout THREADS=4 A0_DIR=... LIBERAL_DIR=... A1_DIR=...
-    make liberal-equiv a1-equiv a1-equiv-fault THREADS=1 A0_DIR=... LIBERAL_DIR=... A1_DIR=...
-    make xor-base xor-base-fault RESPIN=liberal (then RESPIN=a1) THREADS=4 A0_DIR=...
+    make liberal-layout a1-layout THREADS=3 A0_DIR=... LIBERAL_DIR=... A1_DIR=...
+    make xor-base RESPIN=liberal THREADS=3 A0_DIR=...
+    scripts/eco_equiv.py --ignore-output scan_out --work ... 1_synth.v 7_final.v
     BUILD_DIR=... scripts/loop_margin.tcl
+    make spare-map-respin RESPIN=liberal
 
-The database after the timing ECO had not been written when the trial started, so A0
-is r13's routed database (``6_route.odb``) with its final views and GDS made by
-``flow/finish.tcl`` and ``scripts/stream_gds.py`` in a folder of its own. It holds the
-same spare cells and base layers as the timing ECO's result, which adds about 20
-buffers. Every figure below must be taken again on that database.
+Two liberal builds were made. The first routes every touched net whole, as the ECO
+route did on r13's routed database. The second keeps A0's wires as described below.
+The A1 build with kept wires was still in its ECO route when these figures were
+taken, so it has no XOR, slack or equivalence figures here.
 
-ECO route
----------
+Kept wires
+----------
 
-The previous trial stopped with FLW-0090 (the ECO route wrote no wires) for three
-reasons. The route script set the routing layers before it read the database, so
-both sessions stopped at once. The parent dropped their errors, and the log of an
-earlier single-session run, which ends "wrote the wires of 32 nets", still stood in
-the reports folder beside them. Read from the database, the route session then
-stopped in the detailed router::
+On r13's database the base XOR found 56 (liberal) and 90 (A1) M1 differences, all of
+them V1 enclosures. Every touched net lost its whole wire, and the router entered the
+pins again at access points of its own choice, so 114 of the 161 moved V1 positions
+lay on pins whose connection had not changed. The plain liberal build on the final A0
+shows the same picture: 88 V1 positions new and 75 gone, and 59 M1 differences.
 
-    [INFO DRT-0157] Number of guides:     576814
-    [ERROR DRT-0222] Pin _44887_/Y is not visited by any guide
+The route session now reads the ECO database with A0's wires still on the touched
+nets, and each net keeps what serves its remaining pins:
 
-A0's guides of every net are stored in the database and were read beside the new
-ones. With them cleared, 612 guides were read and the route converged. The liberal
-change also leaves one touched net with its driver alone (``_09624_``, the AOI21 that
-loaded ``bus_rdata[2]`` before the OAI21 took its place), which the route script
-counted as missing. Such a net is now left unrouted. The parent now removes old
-session logs and stops with the session's error lines when a session fails.
+* The wire is taken apart into segments, vias and patches. Every V1 via on an M1 pin,
+  and every segment end on an M2 pin, of a pin still on the net is a terminal. A
+  branch that ends at no terminal, such as the one to a pin that left, is cut back to
+  its junction.
+* A pin that moved from one touched net to another keeps its A0 V1 via and the
+  patches on it, and so does the last pin of a net whose loads all left
+  (``_09624_``, whose AOI21 no longer drives anything).
+* Where such a via lies under the kept wire of the net that the pin left, as on the
+  M2 trunks of the tie nets, that wire is cut around it and falls into parts.
+* A net whose kept wire is one part and which has no new pin is held as it is and
+  not routed. Every other net gets one anchor port for each kept part, whose pin is
+  the part above M1, and its kept pins move to a held net of their own with the M1
+  shapes and cuts of the parts. The router then connects only the new pins and the
+  anchors, and never enters a kept pin.
 
-==========================================  ====================  ====================
-Change                                      liberal window mode   TIME_WAIT reopen
-==========================================  ====================  ====================
-Spare gates used (budget 30)                12                    5
-Spare flops used                            1                     0
-Nets touched (with wires in A0)             36 (24)               16 (11)
-Nets routed                                 35, one left alone    16
-Router violations by pass                   72, 2, 1, 0           21, 0
-Wire before / after (um)                    636.6 / 1,108.5       84.5 / 158.5
-Vias before / after                         693 / 1,315           218 / 345
-Access session (elapsed, peak)              7 min 18 s, 2.2 GB    11 min 16 s, 2.2 GB
-Route session (elapsed, peak)               10 min 31 s, 7.7 GB   1 min 25 s, 4.5 GB
-Cells added, moved, resized or removed      0                     0
-==========================================  ====================  ====================
+The anchors are made in the access session, so that the pin access step finds their
+access points as well. Kept parts are written back one path per segment or via, after
+the new wire of the net.
 
-The liberal change used ``spare_ctrl_flop_2`` (SDFHx1, the mode bit), the gates
-``spare_ctrl_gate_34``, ``_10`` and ``spare_square_6_5_0_gate_2`` (AND2x2),
-``spare_ctrl_gate_16`` (AOI21x1), ``spare_ctrl_gate_0`` and ``_12`` (NOR2x1),
-``spare_square_6_5_0_gate_1`` (NOR3x1), ``spare_square_6_5_0_gate_3`` (NAND2x1),
-``spare_square_6_4_0_gate_0`` and ``spare_square_9_3_2_gate_1`` (OAI21x1), and
-``spare_ctrl_gate_7`` and ``spare_square_9_3_2_gate_3`` (BUFx2, carrying the bit
-108 um to the window check). The TIME_WAIT change used ``spare_tracker_gate_33``
-(NAND3x1), ``_34`` (NOR3x1), ``_24`` (NAND2x1), ``_23`` (AND2x2) and ``_15``
-(AO21x1).
+A first try left 11 M2 shorts that the router could not repair, and its third pass
+had grown to 10 GB when it was stopped. Each short was a kept V1 via of a spare input
+whose M2 enclosure lay on the tie net trunk that the input had left. Cutting the tie
+nets around those vias removed all of them.
 
-The nets rerouted by the liberal change are ``_03702_``, ``_03764_``, ``_09215_``,
-``_09624_``, ``_21840_``, ``_22667_``, ``_27497_``, ``_27501_``, ``_27502_``,
-``_36652_``, ``_36653_``, ``liberal_ctrl_word``, ``liberal_held``,
-``liberal_mode_n_0``, ``liberal_mode_n_1``, ``liberal_next``, ``liberal_rdata``,
-``liberal_read``, ``liberal_read_n``, ``liberal_write_low``, ``net4932``,
-``net6171``, ``net6194``, ``net6220``, ``net7231``, ``rdata2_hold``,
-``spare_ctrl_flop_2_QN``, ``spare_ctrl_low_0`` to ``_2`` and ``_4``,
-``spare_square_6_4_0_low_0``, ``spare_square_6_5_0_low_0``,
-``spare_square_9_3_2_low_0``, ``window_fail_tcp`` and ``window_pass``. Those of the
-TIME_WAIT change are ``_09514_``, ``_09515_``, ``_18140_``, ``_18149_``,
-``_18164_``, ``_18181_``, ``net5721``, ``net7462``, ``reopen_action``, ``reopen_n``,
-``reopen_state``, ``reopen_state_n``, ``reopen_state_next`` and
-``spare_tracker_low_2`` to ``_4``.
+=====================================  ====================  ====================  ====================
+Liberal window mode ECO                r13 (whole nets)      final A0, whole nets  final A0, kept wires
+=====================================  ====================  ====================  ====================
+Nets touched (with wires in A0)        36 (24)               36 (24)               36 (24)
+Nets routed whole                      35                    35                    2
+Nets held as kept, not routed          0                     0                     4
+Nets routed to anchors                 0                     0                     30
+Router violations by pass              72, 2, 1, 0           77, 2, 0              62, 2, 0
+V1 positions on M1 new / gone          87 / 74               88 / 75               12 / 0
+Wire after (um), vias after            1,108.5, 1,315        1,112.7, 1,341        1,330.3, 1,321
+Route session peak memory              7.7 GB                7.5 GB                6.1 GB
+=====================================  ====================  ====================  ====================
+
+The wire before the change was 636.6 um with 693 vias in every case. The kept-wire
+build carries 217.6 um more wire than the whole-net build, which has not been broken
+down by net.
+
+Base layers
+-----------
+
+=============================  ==================  ====================  ====================
+XOR through M1 against A0      r13 liberal, A1     liberal, whole nets   liberal, kept wires
+=============================  ==================  ====================  ====================
+Layers other than M1 (17)      no difference       no difference         no difference
+M1 19/0                        56, 90              59 (0.0102 um2)       5 (0.0009 um2)
+=============================  ==================  ====================  ====================
+
+With kept wires, no V1 via moves on a pin whose connection did not change, and none
+of A0's vias is gone. The 12 new V1 positions of the liberal change are on the outputs
+of the 12 spare gates, which had no via in A0. They leave five M1 differences, where a
+via's M1 enclosure sticks out of the output pin shape::
+
+    FAIL M1 19/0          5 differences, 0.0009 um2, within (165.132,83.104;245.286,133.166)
 
 Slack
 -----
@@ -79,73 +93,59 @@ Slack
 ``scripts/loop_margin.tcl`` on each build's final views, at SS with the plain
 constraints (margin 120 ps):
 
-=========  ==================  =================================  =======
-Build      Loop slack (ps)     Endpoint                           Verdict
-=========  ==================  =================================  =======
-A0         113.2               ``u_tracker.t2_checks[1]_reg/D``   FAIL
-liberal    62.8                ``store_data[161]_reg/D``          FAIL
-A1         62.8                ``store_data[161]_reg/D``          FAIL
-=========  ==================  =================================  =======
+=================================  ==================  =================================  =======
+Build                              Loop slack (ps)     Endpoint                           Verdict
+=================================  ==================  =================================  =======
+A0                                 125.1               ``u_tracker.t2_checks[6]_reg/D``   PASS
+liberal, whole nets                64.1                ``store_data[161]_reg/D``          FAIL
+liberal, kept wires                62.8                ``store_data[161]_reg/D``          FAIL
+=================================  ==================  =================================  =======
 
-The liberal change costs the loop 50.4 ps. Its worst path starts at the mode bit,
-``spare_ctrl_flop_2`` (QN 93 ps), crosses the two spare buffers (126 ps for the
-108 um) and enters the tracker at the OAI21 that passes the window check. The
-TIME_WAIT change costs the loop nothing, and its state step paths went from 274.4 to
-234.3 ps. Worst setup at SS stayed at -35.9 ps, and worst hold at FF went from -7.8
-to -8.6 ps. A0 itself already misses the loop margin by 6.8 ps on this database.
+A0 meets the loop margin on the final database, and the liberal change costs it
+62.3 ps. Its worst path is the one found on r13: the mode bit leaves
+``spare_ctrl_flop_2`` at QN (93.6 ps) and crosses the spare buffers
+``spare_ctrl_gate_7`` and ``spare_square_9_3_2_gate_3`` (126.9 ps for about 100 um)
+to the OAI21 that passes the window check. The kept wires cost 1.3 ps more than the
+whole nets, and the read-back path into ``bus_rdata[2]_reg/D`` keeps 30.3 ps where it
+kept 42.5 ps. Worst setup at SS went from 6.2 to 5.7 ps, and worst hold at FF from 1.0 to
+1.1 ps.
 
-Base layers
------------
+Nearer spares were not tried. Both buffers already stand within 12.1 um of the points
+that the repeat rule asks for, and the flop must stay on an ungated leaf and on a scan
+chain near the CTRL write logic. A flop placed near the window check instead would
+move the write and read-back logic 100 um away from the bus registers.
 
-===========================  =====================  =====================
-XOR through M1 against A0    liberal                A1
-===========================  =====================  =====================
-Layers other than M1 (17)    no difference          no difference
-M1 19/0                      56 (0.0100 um2)        90 (0.0156 um2)
-===========================  =====================  =====================
+Spare map
+---------
 
-The differences are the M1 enclosures of V1 vias, which stick out of the pin shapes
-by up to 11 nm. The fault case moved ``hold12816`` (HB4xp67) by one site and failed
-on 13 layers inside that cell only, as it should.
-
-Taking the access points from the unchanged geometry did not keep A0's vias. The
-points found are A0's, but the detailed router enters a pin at any access point of
-its class (the preferred one at cost 0, the others at cost 1), and A0's own route
-had used other points than the preferred ones. In the liberal route 87 V1 vias
-stand where A0 has none and 74 of A0's are gone, most of them moved by 9 nm along
-the same pin. One of the gone ones, on ``_44887_/Y``, belongs to the net that is left
-unrouted and cannot stay.
-
-Of these 161 positions, 114 lie on pins whose connection did not change, and 47 on
-changed pins. The unchanged ones sit on touched nets with many pins, such as the tie
-nets of the spare groups and the core reset ``net6171``, which lose all their wires
-for a single load gained or lost. Keeping A0's wire of such a net, less the branch to
-a pin that left it, and routing only the new branches would leave only the vias of
-the changed pins to hold.
-
-Holding each touched pin to its A0 via was tried and is not in the scripts. With the
-preferred point of each touched pin moved onto its A0 via (120 pins, 51 more sharing a
-point of their class with another touched pin), the router stopped after its first
-pass with DRT-0206 on ``_50760_/Y`` (net ``_27502_``). Closing the other points of
-the pin as well failed the same way, once on ``net4932``. The class lists of a pin
-are not reachable from Tcl, and the points of all classes of a pin are stored in one
-run, so the points of a single class cannot be picked out there.
+The liberal change took the same spares as on r13: ``spare_ctrl_flop_2`` (SDFHx1),
+``spare_ctrl_gate_34`` and ``_10`` and ``spare_square_6_5_0_gate_2`` (AND2x2),
+``spare_ctrl_gate_16`` (AOI21x1), ``spare_ctrl_gate_0`` and ``_12`` (NOR2x1),
+``spare_square_6_5_0_gate_1`` (NOR3x1), ``spare_square_6_5_0_gate_3`` (NAND2x1),
+``spare_square_6_4_0_gate_0`` and ``spare_square_9_3_2_gate_1`` (OAI21x1), and
+``spare_ctrl_gate_7`` and ``spare_square_9_3_2_gate_3`` (BUFx2). The spare map of the
+build lists 1,377 spare cells and counts 51 as used. The other 38 are cluster flops
+whose QN carries the scan chain, as in A0.
 
 Equivalence
 -----------
 
-=================================  ==========================  ========
-Check                              Next states and outputs     Verdict
-=================================  ==========================  ========
-liberal netlist, patched RTL       11,281 proved               PASS
-A1 netlist, patched RTL            11,281 proved               PASS
-A1 netlist, A0 RTL (fault case)    226 of 11,280 unproven      PASS
-=================================  ==========================  ========
+=======================================  ==========================  ========
+Check                                    Next states and outputs     Verdict
+=======================================  ==========================  ========
+liberal, whole nets, patched RTL         11,281 proved               PASS
+liberal, kept wires, patched RTL         11,281 proved               PASS
+=======================================  ==========================  ========
 
 Open
 ----
 
-* The base layer XOR fails on M1 for both builds.
-* The loop margin fails on all three builds, and the liberal change takes 50.4 ps of it.
-* Every figure is from r13's routed database, not from the database after the timing
-  ECO.
+* The base XOR still fails on M1 by the five spare gate outputs whose new V1
+  enclosure leaves the pin shape. A via placed by the route session inside the pin,
+  and kept like an inherited one, would remove them.
+* The loop margin fails with the liberal change, by 57.2 ps.
+* The stub left on ``_09624_`` (its A0 V1 via, M2 enclosure and patch) has not been
+  through a DRC run.
+* The A1 build has no figures on the final A0 yet. It was not made with whole nets,
+  and the kept-wire build had not finished.
+* The XOR fault case and the A1 equivalence fault case were not run again.
