@@ -82,8 +82,9 @@ M1 19/0                        56, 90              59 (0.0102 um2)       5 (0.00
 
 With kept wires, no V1 via moves on a pin whose connection did not change, and none
 of A0's vias is gone. The 12 new V1 positions of the liberal change are on the outputs
-of the 12 spare gates, which had no via in A0. They leave five M1 differences, where a
-via's M1 enclosure sticks out of the output pin shape::
+of the 12 spare gates, which had no via in A0. They leave five M1 differences, where the via's
+M1 enclosure sticks out of the output pin shape (``spare_ctrl_gate_7``, ``_10``,
+``spare_square_6_5_0_gate_2``, ``_3`` and ``spare_square_9_3_2_gate_3``)::
 
     FAIL M1 19/0          5 differences, 0.0009 um2, within (165.132,83.104;245.286,133.166)
 
