@@ -14,8 +14,8 @@ The kept-wire builds ran at commit 81bf17d, with at most four threads::
 
 Two liberal builds were made. The first routes every touched net whole, as the ECO
 route did on r13's routed database. The second keeps A0's wires as described below.
-The A1 build with kept wires was still in its ECO route when these figures were
-taken, so it has no XOR, slack or equivalence figures here.
+The A1 build with kept wires did not finish (see below), so it has no XOR, slack or
+equivalence figures here.
 
 Kept wires
 ----------
@@ -66,7 +66,19 @@ Wire after (um), vias after            1,108.5, 1,315        1,112.7, 1,341     
 Route session peak memory              7.7 GB                7.5 GB                6.1 GB
 =====================================  ====================  ====================  ====================
 
-The wire before the change was 636.6 um with 693 vias in every case. The kept-wire
+The TIME_WAIT change on top of the kept-wire liberal build kept 3 of its 16 nets as
+they were, routed 12 to anchors and 1 whole, and its route stopped at one M2 short
+that the router could not repair::
+
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer          M2
+    Short                1
+
+It was stopped at the 16th pass. No kept part of one net touches a kept part of
+another, and no anchor lies on an M2 pin of a kept pin, so the cause is still open.
+
+The wire before the liberal change was 636.6 um with 693 vias in every case. The kept-wire
 build carries 217.6 um more wire than the whole-net build, which has not been broken
 down by net.
 
@@ -147,6 +159,6 @@ Open
 * The loop margin fails with the liberal change, by 57.2 ps.
 * The stub left on ``_09624_`` (its A0 V1 via, M2 enclosure and patch) has not been
   through a DRC run.
-* The A1 build has no figures on the final A0 yet. It was not made with whole nets,
-  and the kept-wire build had not finished.
+* The A1 build has no figures on the final A0. It was not made with whole nets, and
+  the kept-wire build stops at one M2 short in its ECO route.
 * The XOR fault case and the A1 equivalence fault case were not run again.
