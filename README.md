@@ -35,7 +35,7 @@ one piece. `runs/signoff.csv` holds the figures of r14. Records are in `runs/`.
 | Core clock, setup | 833 ps, every corner, both modes | +6.2 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +203.9 ps at FF; scan_shift +27.8 / +211.7 / +308.2 ps | sign-off `slack`, r14 | met |
 | Hold | 8 ps uncertainty, both modes | +11.3 ps at SS, +10.9 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r14 | met |
 | Tracker loop margin | 120 ps at SS | 125.1 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r14 | met |
-| Loop cost of the respin | kept within the margin | liberal change 50.4 ps, TIME_WAIT change 0 ps (trial on r13's routed database) | `runs/a1_trial.rst` | within 120 ps |
+| Loop cost of the respin | kept within the margin | liberal change 62.3 ps on the final A0 (loop slack 62.8 ps left), TIME_WAIT change 0 ps (on r13's database) | `runs/a1_trial.rst` | within 120 ps |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
 | Latency | constant, at most 16 cycles | 13 cycles for every packet | bench, `scripts/latency_check.sh` | met on RTL |
 | Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r14 | met |
@@ -54,7 +54,7 @@ one piece. `runs/signoff.csv` holds the figures of r14. Records are in `runs/`.
 | Power | reported at the workload | 88.3 mW at TT (SRAMs 65.0 mW with 0.7 mW each added, clock 8.4 mW, leakage 2.1 mW) | sign-off `power`, r14 | reported |
 | Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r14 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 | sign-off `mutants`, r14 | met |
-| A1 metal-only respin | both changes signed off, base layers unchanged | both built by script (liberal 12 spare gates and 1 flop, TIME_WAIT 5 gates), equivalent to their patched RTL, 0 router violations; M1 differs from A0 (56 and 90 via enclosures); not signed off | `runs/a1_trial.rst` | open |
+| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change on the final A0: 12 spare gates and 1 flop, 0 router violations, equivalent to its patched RTL, 5 M1 differences left (new V1 enclosures on spare outputs) with A0's wires kept; A1 (5 more gates) routed clean on r13's database with whole nets (90 M1 differences) and stops at one M2 short with kept wires; neither signed off | `runs/a1_trial.rst` | open |
 
 ## What is closed and what is open
 
@@ -79,9 +79,11 @@ Open, each with its figure in `signoff/pending`:
   not yet used by the stage.
 - `make signoff` has not run from an empty build folder in one piece (see above).
 - The static drop meets 2% but not the 1.8% aim.
-- The A1 respin: both changes are built by script, but M1 differs from A0 at V1 via
-  enclosures, so neither respin can pass the frozen base layers; neither is signed off,
-  and no `v1.0` tag exists.
+- The A1 respin: the ECO scripts keep A0's wires on the touched nets and route only the
+  new pins. The liberal build on the final A0 routes clean and is equivalent to its
+  patched RTL, but 5 new V1 enclosures on spare outputs still change M1, so it cannot
+  pass the frozen base layers. The A1 build with kept wires stops at one M2 short. Neither
+  respin is signed off, and no `v1.0` tag exists.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
