@@ -6,9 +6,9 @@ connection in a four-way cuckoo key table, reads the connection record, checks t
 TCP window and state, rewrites addresses, ports, sequence and acknowledgement
 numbers with incremental checksum updates, and hands the header to the deparser
 with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
-1.2 GHz with sixteen 256x128 SRAMs. It has been routed and taken through the whole sign-off four times (r11, r13, r14 and,
-stopped before its sign-off, r15), and it is not signed off: in r14, every check passed
-except `electrical`, with 9 pins over the slew limit at SS.
+1.2 GHz with sixteen 256x128 SRAMs. It has been taken through the whole sign-off three
+times (r11, r13 and r14), and it is not signed off: in r14 every check passed except
+`electrical`, with 9 pins over the slew limit at SS.
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
