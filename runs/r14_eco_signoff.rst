@@ -14,7 +14,7 @@ A second clean clone at adc56c2, whose flow through detailed routing is the same
 Extraction and the router's patches
 -----------------------------------
 
-The first ECO trial of this session (eco.tcl of adc56c2, neighbour ring removed) routed
+The first ECO trial on r13's routed database (eco.tcl of adc56c2, neighbour ring removed) routed
 83 nets, and its detailed route read::
 
     Completing 20% with 0 violations.
@@ -22,8 +22,9 @@ The first ECO trial of this session (eco.tcl of adc56c2, neighbour ring removed)
 
 ``extract_parasitics`` drops the router's patches from the wires that it reads, and the
 ECO session extracted the routed database before it routed. Every untouched net then
-lacked its patches, so the router saw them all as violations, which is also what the
-665,386 violations of r11's ECO and the 6,182-net route of r13 met. The stage now
+lacked its patches, so the router saw them all as violations. The ECO sessions of r11
+and r13 extracted the same way before they routed, which fits r11's 665,386 violations
+and r13's slow first pass, though neither was traced to it at the time. The stage now
 extracts in a session of its own (``flow/eco_extract.tcl`` writes ``6_route.spef``), the
 ECO session only reads that SPEF, and the database is written before the closing
 extraction, as ``flow/finish.tcl`` already did.
