@@ -140,7 +140,7 @@ byte for byte those of r13. The global route's database differs in 140 bytes of 
 and its log equals r13's line for line apart from run times, with the same slack before
 and after each repair. Its detailed route was held back while the ECO's ran, because two
 detailed routes (27 to 34 GB each) do not fit side by side on this machine, and started
-after r14's sign-off. Its first pass ended with 11,768 violations, as r13's did; the
+after r14's sign-off. Its first two passes ended with 11,768 and 985 violations, as r13's did; the
 route had not finished when this record was written, so the routed databases were not
 compared. The chain from an empty folder to
 sign-off has therefore not run in one piece: the stages after global routing ran on
