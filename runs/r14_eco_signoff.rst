@@ -139,9 +139,8 @@ synthesis. Its netlist and the databases of the floorplan, grid, placement and t
 byte for byte those of r13. The global route's database differs in 140 bytes of 67 MB,
 and its log equals r13's line for line apart from run times, with the same slack before
 and after each repair. Its detailed route was held back while the ECO's ran, because two
-detailed routes (27 to 34 GB each) do not fit side by side on this machine, and started
-after r14's sign-off. Its first two passes ended with 11,768 and 985 violations, as r13's did; the
-route had not finished when this record was written, so the routed databases were not
-compared. The chain from an empty folder to
-sign-off has therefore not run in one piece: the stages after global routing ran on
-r13's database, whose inputs the stamps show unchanged.
+detailed routes (27 to 34 GB each) do not fit side by side on this machine, and ran
+after r14's sign-off. It counted 11,768, 985, 426, 13 and 0 violations, as r13's did,
+and its ``6_2_drt.odb`` and ``6_route.odb`` are byte for byte r13's. The chain from an empty folder to sign-off has therefore run in two parts, not in one
+piece: through detailed routing in the clean clone, and from the identical routed
+database to sign-off in r13's folder.

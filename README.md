@@ -25,10 +25,9 @@ stage stamps through detailed routing were unchanged. make reused r13's routed d
 the same content as this commit's flow) and ran the ECO stage, the final views, GDS,
 hand-off views and spare map, the whole `signoff run` and the own checks. The flow of
 this commit is that of 0d080a8: r15's slew clean-up stage was taken out again. A clean
-clone with an empty build folder rebuilt the same databases byte for byte through the
-clock tree, the global route with an identical log, and the first two passes of the detailed
-route with the same violation counts (r14 record); that route had not finished, so the
-chain has not run from an empty folder to sign-off in one piece. `runs/signoff.csv` holds the figures of r14. Records are in `runs/`.
+clone with an empty build folder rebuilt r13's routed database byte for byte (r14
+record), so the chain from an empty folder to sign-off has run in two parts, not yet in
+one piece. `runs/signoff.csv` holds the figures of r14. Records are in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
