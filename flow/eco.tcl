@@ -56,9 +56,22 @@ global_route -start_incremental
 source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_nets [move_stray_clock_pins $cts_stray_distance_um]
 delay_early_port_registers clk_core 8 BUFx4f_ASAP7_75t_L
+# Repair slew with the hold buffers barred
+# The hold buffers are freed for hold repair only. Left free here, repair_design keeps
+# or picks them as repeaters: r14's worst slew at sign-off (344 ps at SS) was the net
+# net14933, which the HB1xp67 repeater wire14934 drives over 100 um. Barred, the
+# repair sizes such a repeater to a buffer. The margin of 10% covers the flow's
+# extraction against sign-off's, which read the same net within 1 ps in r14 and up
+# to 8% apart on nets that the ECO routed again.
+set_dont_use $pnr_dont_use_exceptions
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+unset_dont_use $pnr_dont_use_exceptions
+set stream [open $report a]
+puts $stream "after slew repair, before routing (new nets have no parasitics)"
+close $stream
+report_check_types -max_slew -max_capacitance -violators >> $report
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 
