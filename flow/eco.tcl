@@ -56,18 +56,85 @@ global_route -start_incremental
 source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_nets [move_stray_clock_pins $cts_stray_distance_um]
 delay_early_port_registers clk_core 8 BUFx4f_ASAP7_75t_L
+
 # Repair slew with the hold buffers barred
-# The hold buffers are freed for hold repair only. Left free here, repair_design keeps
-# or picks them as repeaters: r14's worst slew at sign-off (344 ps at SS) was the net
-# net14933, which the HB1xp67 repeater wire14934 drives over 100 um. Barred, the
-# repair sizes such a repeater to a buffer. The margin of 10% covers the flow's
-# extraction against sign-off's, which read the same net within 1 ps in r14 and up
-# to 8% apart on nets that the ECO routed again.
+# The hold buffers are freed for hold repair only. Left free here, repair_design takes
+# them as repeaters: r14's worst slew at sign-off (344 ps at SS) was on net14933, which
+# the ECO's own repeater wire14934, an HB1xp67 beside the driver, drove over 100 um.
+# The margin of 10% covers the flow's extraction against sign-off's, which read that
+# net within 1 ps of each other in r14.
 set_dont_use $pnr_dont_use_exceptions
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 unset_dont_use $pnr_dont_use_exceptions
+
+# Move the new repeaters along their nets
+# On a routed database repair_design has no route to place repeaters along, and puts
+# them beside their driver (r15, and a trial on r13's database: wire14936 stood 9 um
+# from its driver with 90 um of wire behind it), where they leave the long wire's slew
+# as it was. Each new repeater goes halfway between its driver's pin and the centre of
+# its loads' pins, upstream repeaters first, and legalization below finds it a site.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc move_new_repeaters {block before min_distance_um} {
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [regexp {^(wire|load_slew)} [$inst getName]]} {
+      lappend pending $inst
+    }
+  }
+  set moved 0
+  set min_distance [expr {$min_distance_um * [$block getDbUnitsPerMicron]}]
+  for {set round 0} {$round < 10 && [llength $pending] > 0} {incr round} {
+    set waiting {}
+    foreach inst $pending {
+      set driver ""
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver ne "" && [lsearch -exact $pending [$driver getInst]] >= 0} {
+        lappend waiting $inst
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [pin_xy $iterm] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads == 0} {
+        continue
+      }
+      lassign [pin_xy $driver] driver_x driver_y
+      set centre_x [expr {$sum_x / $loads}]
+      set centre_y [expr {$sum_y / $loads}]
+      if {hypot($centre_x - $driver_x, $centre_y - $driver_y) > $min_distance} {
+        $inst setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+        incr moved
+      }
+    }
+    if {[llength $waiting] == [llength $pending]} {
+      error "new repeaters drive each other in a loop: [llength $waiting] left"
+    }
+    set pending $waiting
+  }
+  puts "ECO: $moved new repeaters moved halfway to their loads"
+}
+move_new_repeaters $block $before 20
 set stream [open $report a]
 puts $stream "after slew repair, before routing (new nets have no parasitics)"
 close $stream
