@@ -168,32 +168,43 @@ proc hold_elements {net elements {layers {}}} {
   $net setSpecial
 }
 
-# Shapes of a pin on the die, as {layer x1 y1 x2 y2}
-proc pin_shapes {iterm} {
-  set inst [$iterm getInst]
+# Boxes of a cell's master on the die, as {layer x1 y1 x2 y2}
+# Only routing and cut layers are given.
+proc master_boxes {inst boxes} {
   lassign [$inst getOrigin] x y
   set orient [$inst getOrient]
   if {$orient ni {R0 MX MY R180}} {
     utl::error FLW 94 "[$inst getName] is placed $orient, which the pin shapes do not cover"
   }
   set shapes {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer == "NULL" || [$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    set xl [$box xMin]
+    set yl [$box yMin]
+    set xh [$box xMax]
+    set yh [$box yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {-$xh}] [expr {-$xl}]] xl xh
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {-$yh}] [expr {-$yl}]] yl yh
+    }
+    lappend shapes [list [$layer getName] [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}]]
+  }
+  return $shapes
+}
+
+# Shapes of a pin on the die, as {layer x1 y1 x2 y2}, routing layers only
+proc pin_shapes {iterm} {
+  set shapes {}
   foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer == "NULL" || [$layer getType] != "ROUTING"} {
-        continue
+    foreach shape [master_boxes [$iterm getInst] [$mpin getGeometry]] {
+      if {[[[[ord::get_db] getTech] findLayer [lindex $shape 0]] getType] == "ROUTING"} {
+        lappend shapes $shape
       }
-      set xl [$box xMin]
-      set yl [$box yMin]
-      set xh [$box xMax]
-      set yh [$box yMax]
-      if {$orient in {MY R180}} {
-        lassign [list [expr {-$xh}] [expr {-$xl}]] xl xh
-      }
-      if {$orient in {MX R180}} {
-        lassign [list [expr {-$yh}] [expr {-$yl}]] yl yh
-      }
-      lappend shapes [list [$layer getName] [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}]]
     }
   }
   return $shapes
@@ -517,6 +528,88 @@ proc sort_touched {} {
     }
   }
 
+  # Drop the inherited vias that crowd another net on M2
+  # Side by side on a tie net's trunk, the vias of two inputs leave 26 nm between
+  # their M2 enclosures. Once the inputs are on different nets, the router cannot
+  # leave the middle one on M2 without crossing its neighbour, and never repairs the
+  # short. Such vias are dropped on both sides and placed again below, unless the
+  # M1 enclosure of one leaves its pin: that via must stay, or M1 would change.
+  set kept_boxes [dict create]
+  dict for {name result} $results {
+    dict set kept_boxes $name [lsearch -all -inline -index 0 [element_boxes [concat {*}[lindex $result 0]]] M2]
+  }
+  set crowded {}
+  dict for {iterm boxes} $upper {
+    if {![dict exists $inherited $iterm]} {
+      continue
+    }
+    set own [[$iterm getNet] getName]
+    set others {}
+    dict for {name net_boxes} $kept_boxes {
+      if {$name != $own} {
+        lappend others {*}$net_boxes
+      }
+    }
+    dict for {other other_boxes} $upper {
+      if {[dict exists $inherited $other] && [[$other getNet] getName] != $own} {
+        lappend others {*}$other_boxes
+      }
+    }
+    foreach box $boxes {
+      if {[lindex $box 0] == "M2" && [shapes_near $box $others]} {
+        lappend crowded $iterm
+        break
+      }
+    }
+  }
+  foreach iterm $crowded {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inside 1
+    foreach box [lsearch -all -inline -index 0 [element_boxes [dict get $inherited $iterm]] M1] {
+      lassign $box - x1 y1 x2 y2
+      set covered 0
+      foreach shape [pin_shapes $iterm] {
+        lassign $shape layer xl yl xh yh
+        if {$layer == "M1" && $x1 >= $xl && $x2 <= $xh && $y1 >= $yl && $y2 <= $yh} {
+          set covered 1
+        }
+      }
+      set inside [expr {$inside && $covered}]
+    }
+    if {$inside} {
+      puts "ECO route: $pin_name gives up its A0 via, which crowds another net on M2"
+      dict unset inherited $iterm
+    } else {
+      puts "ECO route: $pin_name keeps its A0 via, whose M1 enclosure leaves the pin"
+    }
+  }
+
+  # Place a V1 via on every new pin
+  # The kept parts and the inherited vias of the touched nets stand for their wires.
+  # A pin with an M2 shape of its own, as on the scan flops, is entered on M2 and
+  # left to pin access.
+  set kept_shapes {}
+  dict for {name result} $results {
+    lappend kept_shapes {*}[element_boxes [concat {*}[lindex $result 0]]]
+  }
+  dict for {iterm stack} $inherited {
+    lappend kept_shapes {*}[element_boxes $stack]
+  }
+  set new_pins {}
+  foreach name $::touched {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set layers [lsort -unique [lmap shape [pin_shapes $iterm] {lindex $shape 0}]]
+      if {$iterm ni [lindex [dict get $results $name] 1] && ![dict exists $inherited $iterm] && $layers == "M1"} {
+        lappend new_pins $iterm
+      }
+    }
+  }
+  set placed [place_pin_vias $new_pins $::touched $kept_shapes]
+
   # Sort the nets
   set sorted [dict create]
   foreach name $::touched {
@@ -529,6 +622,9 @@ proc sort_touched {} {
       }
       if {[dict exists $inherited $iterm]} {
         lappend parts [dict get $inherited $iterm]
+        lappend served $iterm
+      } elseif {[dict exists $placed $iterm]} {
+        lappend parts [list [dict get $placed $iterm]]
         lappend served $iterm
       } else {
         lappend plain $iterm
@@ -544,6 +640,233 @@ proc sort_touched {} {
     dict set sorted $name [list $kind $parts $served]
   }
   return $sorted
+}
+
+# Whether an M2 or V1 box comes closer to another on its layer than their spacing
+# M2 needs 18 nm side to side, 40 nm end to end (31 nm and the end-of-line keep-out)
+# and 20 nm corner to corner, V1 18 nm in any direction.
+proc shapes_near {box others} {
+  set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set side [expr {round(0.018 * $microns)}]
+  set end [expr {round(0.040 * $microns)}]
+  set corner [expr {round(0.020 * $microns)}]
+  lassign $box layer bx1 by1 bx2 by2
+  foreach other $others {
+    lassign $other other_layer ox1 oy1 ox2 oy2
+    if {$other_layer != $layer} {
+      continue
+    }
+    set gap_x [expr {max(0, $ox1 - $bx2, $bx1 - $ox2)}]
+    set gap_y [expr {max(0, $oy1 - $by2, $by1 - $oy2)}]
+    if {$layer != "M2"} {
+      set near [expr {$gap_x * $gap_x + $gap_y * $gap_y < $side * $side}]
+    } elseif {$gap_y == 0} {
+      set near [expr {$gap_x < $end}]
+    } elseif {$gap_x == 0} {
+      set near [expr {$gap_y < $side}]
+    } else {
+      set near [expr {$gap_x * $gap_x + $gap_y * $gap_y < $corner * $corner}]
+    }
+    if {$near} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place a V1 via inside the M1 shape of each new pin
+# Pin access puts its vias on the edges of a pin as well, where the M1 enclosure
+# sticks out of the pin and changes M1. The via placed here lies on an M2 track,
+# with its whole M1 enclosure inside one shape of the pin, and its M2 enclosure and
+# cut clear of every other shape, the cells' own M2 and V1 shapes among them. The
+# wires of the skipped nets are left out, and the extra boxes taken instead.
+# Returns the vias by iterm, as wire elements.
+proc place_pin_vias {iterms skip extra} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set via_name VIA12
+  if {[$tech findVia $via_name] == "NULL"} {
+    utl::error FLW 95 "the technology has no via $via_name"
+  }
+  set tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+  set microns [$tech getDbUnitsPerMicron]
+  set placed [dict create]
+  if {$iterms == {}} {
+    return $placed
+  }
+
+  # Collect the M2 and V1 shapes around the pins
+  # Shapes are first sorted into tiles of 5 um, so that only those in a pin's tile
+  # are compared with the pin's window.
+  set margin [expr {round(0.5 * $microns)}]
+  set tile [expr {5 * $microns}]
+  set windows {}
+  set tiles [dict create]
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lappend windows $window
+    lassign $window wx1 wy1 wx2 wy2
+    for {set tx [expr {$wx1 / $tile}]} {$tx <= $wx2 / $tile} {incr tx} {
+      for {set ty [expr {$wy1 / $tile}]} {$ty <= $wy2 / $tile} {incr ty} {
+        dict set tiles "$tx $ty" 1
+      }
+    }
+  }
+
+  # Add the cells' own M2 and V1 shapes and the extra boxes
+  # They come last, in place of a net.
+  set cell_boxes {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window wx1 wy1 wx2 wy2
+      if {[$box xMin] <= $wx2 && [$box xMax] >= $wx1 && [$box yMin] <= $wy2 && [$box yMax] >= $wy1} {
+        set master [$inst getMaster]
+        lappend cell_boxes {*}[master_boxes $inst [$master getObstructions]]
+        foreach mterm [$master getMTerms] {
+          foreach mpin [$mterm getMPins] {
+            lappend cell_boxes {*}[master_boxes $inst [$mpin getGeometry]]
+          }
+        }
+        break
+      }
+    }
+  }
+  set obstacles {}
+  foreach net [linsert [$block getNets] end {}] {
+    set boxes {}
+    if {$net == {}} {
+      set boxes [concat $extra $cell_boxes]
+    } elseif {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set sbox_via [expr {[$sbox getTechVia] != "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            lassign [$sbox getViaXY] x y
+            foreach box [$sbox_via getBoxes] {
+              lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          } else {
+            lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+    } elseif {[$net getWire] != "NULL" && [$net getName] ni $skip} {
+      set boxes [element_boxes [wire_elements $net]]
+    }
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      if {$layer ni {M2 V1}} {
+        continue
+      }
+      set inside 0
+      for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile && !$inside} {incr tx} {
+        for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
+          if {[dict exists $tiles "$tx $ty"]} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {$x1 <= $wx2 && $x2 >= $wx1 && $y1 <= $wy2 && $y2 >= $wy1} {
+          lappend obstacles $box
+          break
+        }
+      }
+    }
+  }
+
+  # Count the anchors on each track
+  # An anchor is a tiny pin that the router must leave on its own track or through
+  # V2. A new via on the same track within 0.3 um can close the only way out, so
+  # the track with the fewest of them wins.
+  set crowd [lsearch -all -inline -index 0 $extra M2]
+  set reach [expr {round(0.3 * $microns)}]
+
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+
+    # Aim at the centre of the net's other cells, to break ties
+    set others [lmap other [[$iterm getNet] getITerms] {expr {$other == $iterm ? [continue] : [$other getInst]}}]
+    set target_x 0
+    set target_y 0
+    foreach other $others {
+      set box [$other getBBox]
+      set target_x [expr {$target_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $others]}]
+      set target_y [expr {$target_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $others]}]
+    }
+
+    # Try each M2 track across each M1 shape
+    set best {}
+    foreach shape [pin_shapes $iterm] {
+      lassign $shape layer xl yl xh yh
+      if {$layer != "M1"} {
+        continue
+      }
+      set x [expr {($xl + $xh) / 2}]
+      foreach y $tracks {
+        if {$y < $yl || $y > $yh} {
+          continue
+        }
+        set element [list techvia $via_name ROUTED $x $y M1 M2]
+        set clear 1
+        foreach box [element_boxes [list $element]] {
+          lassign $box layer bx1 by1 bx2 by2
+          if {$layer == "M1"} {
+            if {$bx1 < $xl || $bx2 > $xh || $by1 < $yl || $by2 > $yh} {
+              set clear 0
+            }
+            continue
+          }
+          if {[shapes_near $box $obstacles]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} {
+          continue
+        }
+        set crowding 0
+        foreach box $crowd {
+          lassign $box - ox1 oy1 ox2 oy2
+          if {$oy1 <= $y && $oy2 >= $y && max($ox1 - $x, $x - $ox2) < $reach} {
+            incr crowding
+          }
+        }
+        set distance [expr {hypot($x - $target_x, $y - $target_y)}]
+        if {$best == {} || $crowding < [lindex $best 0] || ($crowding == [lindex $best 0] && $distance < [lindex $best 1])} {
+          set best [list $crowding $distance $element]
+        }
+      }
+    }
+
+    # Keep the via clear of the next ones
+    if {$best == {}} {
+      puts "ECO route: $pin_name has no clear point for a V1 via, so pin access chooses one"
+      continue
+    }
+    set element [lindex $best 2]
+    dict set placed $iterm $element
+    foreach box [element_boxes [list $element]] {
+      if {[lindex $box 0] != "M1"} {
+        lappend obstacles $box
+      }
+      if {[lindex $box 0] == "M2"} {
+        lappend crowd $box
+      }
+    }
+    puts "ECO route: $pin_name gets a V1 via at ([lindex $element 3], [lindex $element 4])"
+  }
+  return $placed
 }
 
 # Whether any box of one list touches one of the other on the same layer
