@@ -194,6 +194,11 @@ positions of the TIME_WAIT change inside their pins::
 
     PASS all 18 base layers of .../s5_a1/7_final.gds equal .../a0real/7_final.gds
 
+The fault case (``make xor-base-fault`` on the same A0 GDS) moves ``hold12816`` by
+0.054 um and must fail, which it does on 13 of the 18 layers::
+
+    PASS the check failed on the moved cell as expected, and nowhere else
+
 Slack
 -----
 
