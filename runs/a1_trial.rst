@@ -268,6 +268,25 @@ The fault case must fail, and its report ends with::
     FAIL eco_equiv .../s5_a1/7_final.v against .../a0real/1_synth.v
     PASS eco_equiv the check found the expected difference
 
+On the signed-off A0 (r16)
+--------------------------
+
+The same scripts at commit 035fb50 ran on a copy of r16's final database, with four
+threads: ``make liberal-layout a1-layout``, ``make xor-base`` for both,
+``make liberal-equiv a1-equiv`` and ``make spare-map-respin`` for both.
+
+============================  ==============================  ==============================
+Figure                        liberal                         A1
+============================  ==============================  ==============================
+Spare cells used by the ECO   12 gates, 1 flop                5 gates more, no flop
+Nets routed                   36, 0 violations                16, 0 violations
+Base layers through M1        all 18 equal A0's               all 18 equal A0's
+Equivalence to patched RTL    11,281 of 11,281 proved         11,281 of 11,281 proved
+============================  ==============================  ==============================
+
+The loop slack of these builds, the fault cases and ``signoff run`` were not run on them
+in this pass.
+
 Open
 ----
 
@@ -278,6 +297,6 @@ Open
   either respin.
 * The stub left on ``_09624_`` (its A0 V1 via, M2 enclosure and patch) has not been
   through a DRC run.
-* The liberal route session peaked at 7.4 GB, close to the 8 GB that a session may
-  take here. The first version of the placed vias reached 8.6 GB in its fourth pass.
+* The liberal route session peaked at 7.4 GB, close to the 8 GB budgeted for a respin
+  session beside a full detailed route. The first version of the placed vias reached 8.6 GB in its fourth pass.
 * The A1 build was made only with kept wires and placed vias, not with whole nets.

@@ -124,10 +124,12 @@ Setup and hold hold in both modes at every corner, with the tightest hold at FF
 at SS (+6.2 ps, ``rec_conn[8]_reg/QN`` to ``u_tracker.t1_older[165]_reg/D``). The earliest
 port register is now ``ingress_data[254]_reg`` at 38.2 ps before the mean at SS.
 
-The 9 slew misses (the four loads of one net, two register inputs behind ``wire14934`` and two gate outputs) lie on nets that the flow's own extraction, in the ECO session,
-put under the limit with the 5% margin (no violator in its report). Sign-off extracts
-afresh and read up to 344 ps. They are repaired in the next run (r15) by a clean-up
-stage with a 20% margin. The own checks all passed (10 of 10), among them the loop margin
+The 9 slew misses (the four loads of one net, two register inputs behind ``wire14934`` and
+two gate outputs) are the same 9 pins that the ECO report lists after its route, at the
+same slew (``_53074_/B`` 344.33 ps there). An earlier version of this record said that
+the flow's extraction had put them under the limit, which was wrong. The worst net was
+made by the ECO's own slew repair, which put an HB1xp67 repeater beside the driver
+(r16 record). The own checks all passed (10 of 10), among them the loop margin
 at 125.1 ps into ``u_tracker.t2_checks[6]_reg/D`` and the scan shift simulation of all
 nine chains on the final database.
 

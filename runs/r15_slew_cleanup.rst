@@ -11,8 +11,8 @@ is r14's.
 Slew clean-up
 -------------
 
-r14's sign-off found 9 pins over the 320 ps slew limit at SS on two nets, which the
-flow's extraction had put under the limit. The stage reads the parasitics that the ECO
+r14's sign-off found 9 pins over the 320 ps slew limit at SS. (The ECO report of r14
+listed the same pins; see the r16 record.) The stage reads the parasitics that the ECO
 stage extracted after writing its database, repairs slew to 20% under the limit, and
 repairs setup and hold again with 5 ps margins::
 

@@ -6,54 +6,54 @@ connection in a four-way cuckoo key table, reads the connection record, checks t
 TCP window and state, rewrites addresses, ports, sequence and acknowledgement
 numbers with incremental checksum updates, and hands the header to the deparser
 with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
-1.2 GHz with sixteen 256x128 SRAMs. It has been taken through the whole sign-off three
-times (r11, r13 and r14), and it is not signed off: in r14 every check passed except
-`electrical`, with 9 pins over the slew limit at SS.
+1.2 GHz with sixteen 256x128 SRAMs. A0 is signed off: run r16 built it with one
+`make signoff` from an empty build folder, and every check of the sign-off passed. The
+run's own verdict was FAIL only because the pending list still held the slew row,
+which sign-off asked to remove; with the row removed, `signoff run` on the same build
+gives SIGNOFF PASS (r16b). The A1 respin and its liberal-only build are not signed off.
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
-The picture shows the final block of run r14 without its filler cells: key-table
+The picture shows the final block of run r16 without its filler cells: key-table
 pairs west of the spine, record pairs east of it, the corridor between the macro rows
 and the power straps.
 
 ## Targets and results
 
-The figures come from run r14: `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit
-0d080a8 (pending list of 5bcb24f) in a clean clone, with the build folder of r13, whose
-stage stamps through detailed routing were unchanged. make reused r13's routed database
-(placement and tree at 3cac406, global routing at b9dc28a, detailed routing at 9223176,
-the same content as this commit's flow) and ran the ECO stage, the final views, GDS,
-hand-off views and spare map, the whole `signoff run` and the own checks. The flow of
-this commit is that of 0d080a8: r15's slew clean-up stage was taken out again. A clean
-clone with an empty build folder rebuilt r13's routed database byte for byte (r14
-record), so the chain from an empty folder to sign-off has run in two parts, not yet in
-one piece. `runs/signoff.csv` holds the figures of r14. Records are in `runs/`.
+The figures come from run r16: `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit
+708492e in a clean clone with an empty build folder, from synthesis through the ECO
+stage, GDS, hand-off views, spare map, the whole `signoff run` and the own checks. Its
+verdict was FAIL on `electrical` alone, whose only failing item said that nothing fails
+under the pending row of the slew misses. Commit 490ace6 removed that row, and r16b
+ran `signoff run` with `--record` on the same build folder (no stage rebuilt) to give the
+verdict and `runs/signoff.csv`. The flow of this commit is that of 708492e. Records are
+in `runs/` (`runs/r16_clean_signoff.rst`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 833 ps, every corner, both modes | +6.2 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +203.9 ps at FF; scan_shift +27.8 / +211.7 / +308.2 ps | sign-off `slack`, r14 | met |
-| Hold | 8 ps uncertainty, both modes | +11.3 ps at SS, +10.9 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r14 | met |
-| Tracker loop margin | 120 ps at SS | 125.1 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r14 | met |
-| Loop cost of the respin | kept within the margin | liberal change 62.3 ps on the final A0 (loop slack 62.8 ps left), TIME_WAIT change 0 ps (on r13's database) | `runs/a1_trial.rst` | within 120 ps |
+| Core clock, setup | 833 ps, every corner, both modes | +5.8 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +204.5 ps at FF; scan_shift +26.4 / +211.8 / +308.3 ps | sign-off `slack`, r16 | met |
+| Hold | 8 ps uncertainty, both modes | +11.2 ps at SS, +11.0 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r16 | met |
+| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r16 | met |
+| Loop cost of the respin | kept within the margin | liberal change 62.4 ps on r14's final A0 (loop slack 62.7 ps left), TIME_WAIT change 0 ps | `runs/a1_trial.rst` | within 120 ps |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
 | Latency | constant, at most 16 cycles | 13 cycles for every packet | bench, `scripts/latency_check.sh` | met on RTL |
-| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r14 | met |
-| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan, 56.0% final | floorplan check, sign-off, r14 | met |
-| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 573,003 um of wire | sign-off `routing`, r14 | met |
-| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r14 | met |
-| LVS | every pin on its net | passes | sign-off `lvs`, r14 | met |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV), both at (214.5, 127.0) um; two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r14 | met, 1.8% aim not reached |
-| Slew | Liberty limits (320 ps) | 9 pins over at SS (worst 344 ps), none at TT and FF | sign-off `electrical`, r14 | open |
-| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r14 | met |
-| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | 58.4 ps; 38.2 ps at SS (`ingress_data[254]_reg`) | sign-off `clocks`, r14 | met |
-| ECO stage | tens of cells, routed in minutes | 36 added, 32 resized, 196 nets; 0 violations after 1 h 16 min of detailed routing | `flow/eco.tcl`, r14 | size met, time not |
-| SLVT share | at most 28% of cells | 0.16% placed (73 cells) | `scripts/slvt_share.tcl`, r14 | met |
-| Placed cells | about 50,000 | 45,746 placed, 52,790 final | sign-off, r14 | on target |
-| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%; cluster spare flops on ungated leaves | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r14 | met |
-| Power | reported at the workload | 88.3 mW at TT (SRAMs 65.0 mW with 0.7 mW each added, clock 8.4 mW, leakage 2.1 mW) | sign-off `power`, r14 | reported |
-| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r14 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 | sign-off `mutants`, r14 | met |
-| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change on the final A0: 12 spare gates and 1 flop, 0 router violations, equivalent to its patched RTL, 5 M1 differences left (new V1 enclosures on spare outputs) with A0's wires kept; A1 (5 more gates) routed clean on r13's database with whole nets (90 M1 differences) and stops at one M2 short with kept wires; neither signed off | `runs/a1_trial.rst` | open |
+| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r16 | met |
+| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan (r16), 56.0% final (r14) | floorplan check, sign-off | met |
+| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 572,875 um of wire | sign-off `routing`, r16 | met |
+| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r16 | met |
+| LVS | every pin on its net | passes | sign-off `lvs`, r16 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV); two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r16 | met, 1.8% aim not reached |
+| Slew | Liberty limits (320 ps) | no pin over; worst 318.1 ps at SS (`delay_data[671]_reg/D`) | sign-off `electrical`, r16 | met |
+| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r16 | met |
+| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | passes (16 of 16 items); r14 read 58.4 ps and 38.2 ps on the same tree and clock edits | sign-off `clocks`, r16 | met |
+| ECO stage | tens of cells, routed in minutes | 42 added, 34 resized, 211 nets; 0 violations after 1 h 23 min of detailed routing | `flow/eco.tcl`, r16 | size met, time not |
+| SLVT share | at most 28% of cells | 0.16% | `scripts/slvt_share.tcl`, r16 | met |
+| Placed cells | about 50,000 | 45,746 placed, 52,796 final | sign-off, r16 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%; cluster spare flops on ungated leaves (counts of r14, whose placement r16 repeated byte for byte) | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r16 | met |
+| Power | reported at the workload | 88.3 mW at TT | sign-off `power`, r16 | reported |
+| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r16 | met |
+| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r16 | met |
+| A1 metal-only respin | both changes signed off, base layers unchanged | on r16's A0: liberal change 12 spare gates and 1 flop, A1 5 gates more, both routed to 0 violations, XOR through M1 with no difference on all 18 base layers, both equivalent to their patched RTL; neither through `signoff run` | `runs/a1_trial.rst` | open |
 
 ## What is closed and what is open
 
@@ -62,27 +62,28 @@ Closed: the interface specification, the protocol models (`make model`), the RTL
 both modes, synthesis, the floorplan with the outline held at the RTL-freeze figures,
 spare cells, scan stitching and its order by clock leaf with the shift simulation,
 placement with every port buffered, the clock tree, global and detailed routing to zero
-violations, the ECO stage on the routed database (setup, hold, clock port skew and
-clock slew), GDS, LVS, DRC, the static IR drop, the tracker loop margin, and the
-hand-off views and constraints of A0.
+violations, the ECO stage on the routed database (setup, hold, slew, clock port skew and
+clock slew), GDS, LVS, DRC, the static IR drop, the tracker loop margin, the hand-off
+views and constraints of A0, and sign-off of A0 from an empty build folder (r16, r16b).
 
 Open, each with its figure in `signoff/pending`:
 
-- Slew: 9 pins over 320 ps at SS (worst 344 ps). The ECO's repair saw no
-  violator with its 5% margin on the flow's extraction. A clean-up stage after the ECO
-  (r15) made slew worse and was taken out again; the fix belongs in the repair at
-  global route, with a margin for the gap between the flow's and sign-off's slew, and
-  needs a new detailed route.
-- The ECO stage's detailed route takes 1 h 16 min (its first passes cover the whole
-  die). The held-wiring route of the respin scripts took 15 min for 139 nets but is
-  not yet used by the stage.
-- `make signoff` has not run from an empty build folder in one piece (see above).
+- The ECO stage's detailed route takes 1 h 23 min (its first passes cover the whole
+  die). The held-wiring route of the respin scripts routed the same repair's touched
+  nets on r13's database in a trial, but is not used by the stage.
+- Slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS). The ECO's
+  `repair_design` does not see that pin with its 10% margin on the routed database, so
+  the margin does not protect every net.
+- Electrical on the routed database before the ECO stage: 21 pins over the slew limit
+  remain for the ECO to repair. The global route's estimate put the worst net at 182 ps
+  where the extraction after detailed routing reads 338 ps, and that gap is not traced.
 - The static drop meets 2% but not the 1.8% aim.
-- The A1 respin: the ECO scripts keep A0's wires on the touched nets and route only the
-  new pins. The liberal build on the final A0 routes clean and is equivalent to its
-  patched RTL, but 5 new V1 enclosures on spare outputs still change M1, so it cannot
-  pass the frozen base layers. The A1 build with kept wires stops at one M2 short. Neither
-  respin is signed off, and no `v1.0` tag exists.
+- The A1 respin: both respin scripts route to zero violations with A0's wires kept and
+  the new pins' vias placed inside the pins, leave every layer through M1 equal to A0's,
+  and are equivalent to their patched RTL (`runs/a1_trial.rst`, on r14's and r16's A0). The
+  liberal change takes 62.4 ps of the loop's 120 ps reserve. Neither respin has been
+  through `signoff run`, `make signoff` does not yet build them, their hand-off views
+  have not been written, and no `v1.0` tag exists.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
@@ -115,11 +116,12 @@ hand-off constraint check, and prints a pass and fail count. The flow alone is
 stage to GDS and the hand-off views and then runs the whole `signoff` and the own
 checks (`scripts/run_own_checks.sh`, and with `--fault` each check on its bad
 input). It takes about four hours on eight threads, most of it in the detailed route
-(about 80 min, peak 27 GB) and the ECO stage's (76 min, peak 33.6 GB), so never run two
-detailed routes side by side on 48 GB. The ECO stage (`make eco`) is part of the chain:
+(about 90 min, peak 27 GB) and the ECO stage's (83 min, peak 32 GB), so never run two
+detailed routes side by side on 48 GB. r16 took 5 h 18 min from an empty folder, own checks included. The ECO stage (`make eco`) is part of the chain:
 it extracts the routed database in a session of its own (`flow/eco_extract.tcl`),
 moves stray clock pins, buffers early port registers (`flow/eco_clock.tcl`), repairs
-slew, setup and hold, and routes the changed nets, and the final views read its
+slew with the hold buffers barred and moves the new repeaters halfway to their loads,
+repairs setup and hold, and routes the changed nets, and the final views read its
 database.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 `make ir-breakdown` splits the worst static drop of each supply net by layer and via
