@@ -284,8 +284,10 @@ Base layers through M1        all 18 equal A0's               all 18 equal A0's
 Equivalence to patched RTL    11,281 of 11,281 proved         11,281 of 11,281 proved
 ============================  ==============================  ==============================
 
-The loop slack of these builds, the fault cases and ``signoff run`` were not run on them
-in this pass.
+``scripts/loop_margin.tcl`` reads 125.3 ps on A0 and 62.3 ps on both respins, into
+``store_data[161]_reg/D``, so the liberal change takes 63.0 ps of the 120 ps reserve and
+the TIME_WAIT change none. The fault cases and ``signoff run`` were not run on these
+builds.
 
 Open
 ----
