@@ -1,5 +1,6 @@
 # Autoharp-NAT build
 
+SHELL := /bin/bash
 DESIGN := autoharp_nat
 BUILD_DIR := build/$(DESIGN)
 NUM_WAYS ?= 4
@@ -69,7 +70,6 @@ route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/7_final.odb
 gds: $(BUILD_DIR)/7_final.gds
-handoff: $(BUILD_DIR)/handoff/$(DESIGN)_FF.lib
 
 # Clock tree
 $(STAMP_DIR)/cts: $(BUILD_DIR)/4_place.odb FORCE
@@ -118,64 +118,72 @@ $(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final
 $(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/7_final.def $@ > $(LOG_DIR)/7_gds.log 2>&1 || (tail -20 $(LOG_DIR)/7_gds.log; rm -f $@; false)
 
-# Hand-off views
-# BUILD_DIR may name a respin's folder (build/autoharp_nat_a1, build/autoharp_nat_liberal),
-# where the ECO scripts leave the final database, parasitics and GDS. Only the A0 folder
-# builds them with the stages above, so the views of a respin are written on every call.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-ifeq ($(BUILD_DIR),build/$(DESIGN))
-HANDOFF_DB := $(BUILD_DIR)/7_final.odb
-HANDOFF_GDS := $(BUILD_DIR)/7_final.gds
-else
-HANDOFF_DB := FORCE
-HANDOFF_GDS := FORCE
-endif
+# Hand-off views of each build
+# A build folder holds the final database, parasitics and GDS, from the stages above for
+# A0 and from the ECO scripts for a respin. Timing views are written one corner per
+# session, because a session with several corners writes the slow clock-to-output into
+# every view.
+define handoff_views
+$(1)/handoff/$(DESIGN).func.sdc: $(1)/7_final.odb flow/handoff_sdc.tcl $(SDC_FILE)
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) $(OPENROAD) -log $(1)/logs/handoff_func.log flow/handoff_sdc.tcl
 
-handoff: $(HANDOFF_DIR)/$(DESIGN)_FF.lib $(HANDOFF_DIR)/$(DESIGN).scan_shift.sdc $(HANDOFF_DIR)/$(DESIGN).gds
-	scripts/handoff_sdc.sh
+$(1)/handoff/$(DESIGN).scan_shift.sdc: $(1)/7_final.odb flow/handoff_sdc.tcl $(SCAN_SDC_FILE)
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) HANDOFF_MODE=scan_shift HANDOFF_SDC=$(SCAN_SDC_FILE) $(OPENROAD) -log $(1)/logs/handoff_scan_shift.log flow/handoff_sdc.tcl
 
-# Stand-alone constraints of each mode, with the port budgets resolved on the final layout
-$(HANDOFF_DIR)/$(DESIGN).func.sdc: $(HANDOFF_DB) flow/handoff_sdc.tcl $(SDC_FILE)
-	@mkdir -p $(LOG_DIR)
-	HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) $(OPENROAD) -log $(LOG_DIR)/handoff_func.log flow/handoff_sdc.tcl
+$(1)/handoff/$(DESIGN)_SS.lib: $(1)/handoff/$(DESIGN).func.sdc flow/handoff.tcl
+	BUILD_DIR=$(1) HANDOFF_CORNER=SS $(OPENROAD) -log $(1)/logs/handoff_SS.log flow/handoff.tcl
 
-$(HANDOFF_DIR)/$(DESIGN).scan_shift.sdc: $(HANDOFF_DB) flow/handoff_sdc.tcl $(SCAN_SDC_FILE)
-	@mkdir -p $(LOG_DIR)
-	HANDOFF_MODE=scan_shift HANDOFF_SDC=$(SCAN_SDC_FILE) $(OPENROAD) -log $(LOG_DIR)/handoff_scan_shift.log flow/handoff_sdc.tcl
+$(1)/handoff/$(DESIGN)_TT.lib: $(1)/handoff/$(DESIGN)_SS.lib
+	BUILD_DIR=$(1) HANDOFF_CORNER=TT $(OPENROAD) -log $(1)/logs/handoff_TT.log flow/handoff.tcl
 
-# Timing views, one corner per session because a session with several
-# corners writes the slow clock-to-output into every view
-$(HANDOFF_DIR)/$(DESIGN)_SS.lib: $(HANDOFF_DIR)/$(DESIGN).func.sdc flow/handoff.tcl
-	HANDOFF_CORNER=SS $(OPENROAD) -log $(LOG_DIR)/handoff_SS.log flow/handoff.tcl
+$(1)/handoff/$(DESIGN)_FF.lib: $(1)/handoff/$(DESIGN)_TT.lib
+	BUILD_DIR=$(1) HANDOFF_CORNER=FF $(OPENROAD) -log $(1)/logs/handoff_FF.log flow/handoff.tcl
 
-$(HANDOFF_DIR)/$(DESIGN)_TT.lib: $(HANDOFF_DIR)/$(DESIGN)_SS.lib
-	HANDOFF_CORNER=TT $(OPENROAD) -log $(LOG_DIR)/handoff_TT.log flow/handoff.tcl
+$(1)/handoff/$(DESIGN).gds: $(1)/7_final.gds
+	@mkdir -p $(1)/handoff
+	cp $(1)/7_final.gds $$@
 
-$(HANDOFF_DIR)/$(DESIGN)_FF.lib: $(HANDOFF_DIR)/$(DESIGN)_TT.lib
-	HANDOFF_CORNER=FF $(OPENROAD) -log $(LOG_DIR)/handoff_FF.log flow/handoff.tcl
+handoff-$(2): $(1)/handoff/$(DESIGN)_FF.lib $(1)/handoff/$(DESIGN).scan_shift.sdc $(1)/handoff/$(DESIGN).gds
+	BUILD_DIR=$(1) scripts/handoff_sdc.sh
+endef
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/7_final.gds $@
+handoff: handoff-a0 handoff-liberal handoff-a1
 
 # Show that the hand-off constraint check fails on constraints that source the helper
 handoff-sdc-fault:
 	scripts/handoff_sdc.sh --fault
 
-# Time the hand-off constraints against the source constraints, and the fault case
+# Time A0's hand-off constraints against the source constraints, and the fault case
 # without reference pins
-handoff-timing: handoff
+handoff-timing: handoff-a0
 	scripts/handoff_timing.sh
 
-handoff-timing-fault: handoff
+handoff-timing-fault: handoff-a0
 	scripts/handoff_timing.sh --fault
 
-# Whole sign-off: the command, then the own checks
-# SIGNOFF_ARGS takes --record after a change that moves the recorded figures.
+# Whole sign-off of A0, the liberal build and A1
+# Each build gets the command and the own checks, and a failure in one build does not
+# stop the others. SIGNOFF_ARGS takes --record after a change that moves the recorded
+# figures. SIGNOFF_JOBS=2 lets A0's sign-off run beside the respin layouts, at twice
+# THREADS in all.
 SIGNOFF_ARGS ?=
-signoff: gds handoff spare-map
+SIGNOFF_JOBS ?= 1
+SIGNOFF_BUILDS := a0 liberal a1
+
+signoff:
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_BUILDS)); \
+	status=$$?; \
+	for build in $(BUILD_DIR) $(LIBERAL_DIR) $(A1_DIR); do \
+	  echo "$$build: $$(tail -n 1 $$build/signoff.log 2>/dev/null || echo no sign-off log), $$(tail -n 1 $$build/checks/own_checks.log 2>/dev/null || echo no own-check log)"; \
+	done; \
+	exit $$status
+
+signoff-a0: gds handoff-a0 spare-map
 	-signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_ARGS) | tee $(BUILD_DIR)/signoff.log
-	scripts/run_own_checks.sh
+	@mkdir -p $(BUILD_DIR)/checks
+	CHECKS_DIR=$(BUILD_DIR)/checks scripts/run_own_checks.sh | tee $(BUILD_DIR)/checks/own_checks.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q "^SIGNOFF PASS" $(BUILD_DIR)/signoff.log
 
 # Floorplan and scan targets on the placed database
@@ -205,15 +213,14 @@ RESPIN ?= a1
 RESPIN_DIR = $(if $(filter liberal,$(RESPIN)),$(LIBERAL_DIR),$(A1_DIR))
 
 # Spare-cell map of a respin, with the spares that its changes use
-spare-map-respin:
-	BUILD_DIR=$(RESPIN_DIR) SPARE_MAP_DB=$(RESPIN_DIR)/7_final.odb SPARE_MAP_USED=1 openroad -exit -no_init flow/spare_map.tcl
+spare-map-respin: $(RESPIN_DIR)/reports/spare_cells.csv
 
 # XOR of the respin's layers through M1 against A0, and its moved-cell fault case
-xor-base:
-	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $(A0_DIR)/7_final.gds $(RESPIN_DIR)/7_final.gds
+xor-base: $(RESPIN_DIR)/7_final.gds
+	BUILD_DIR=$(RESPIN_DIR) A0_DIR=$(A0_DIR) scripts/xor_base.sh
 
 xor-base-fault:
-	$(PYTHON_EXE) scripts/xor_base_layers.py --fault --threads $(THREADS) $(A0_DIR)/7_final.gds
+	A0_DIR=$(A0_DIR) scripts/xor_base.sh --fault
 
 # Layout pictures of the placed and the final block
 image: place
@@ -281,43 +288,66 @@ a1-bench-fault: a1-rtl
 	scripts/run_bench.sh --tree $(ECO_DIR)/a1 --rtl rtl --expect-fail tracker forwarding ahb liberal time_wait
 
 # A1 respin layouts
-# The liberal window script runs on a copy of A0's final database and the TIME_WAIT
-# script on the liberal build's, and each build then gets its final views as A0 does.
-# A0_DIR holds the signed-off database, GDS and netlist, and no respin target rebuilds
-# them. Give a copy of A0 as A0_DIR rather than BUILD_DIR: A0_DB is then no target of
-# the main flow, whose stamps would start it again in a folder without them.
+# The liberal window script runs on A0's final database and the TIME_WAIT script on the
+# liberal build's, and each build then gets its final views as A0 does. A0_DIR holds the
+# signed-off database, GDS and netlist. It is the A0 build folder by default, so that
+# make builds A0 first. A copy of A0 given as A0_DIR is no target of the main flow, and
+# no respin target rebuilds it.
 A0_DIR ?= $(BUILD_DIR)
 A0_DB ?= $(A0_DIR)/7_final.odb
 LIBERAL_DIR ?= build/$(DESIGN)_liberal
 A1_DIR ?= build/$(DESIGN)_a1
+ECO_SOURCES := $(sort $(shell find rtl model tb doc sim tests -type f)) design.json
 ECO_DEPENDS := eco/spare_eco.tcl eco/eco_route.tcl eco/eco_slack.tcl $(COMMON) $(SDC_FILE)
 
-.PHONY: liberal-layout a1-layout liberal-equiv a1-equiv a1-equiv-fault
+.PHONY: liberal-layout a1-layout liberal-equiv a1-equiv liberal-equiv-fault a1-equiv-fault handoff-a0 handoff-liberal handoff-a1 signoff-a0 signoff-liberal signoff-a1
 
 liberal-layout: $(LIBERAL_DIR)/7_final.gds
 a1-layout: $(A1_DIR)/7_final.gds
 
-$(LIBERAL_DIR)/6_eco.odb: $(A0_DB) eco/liberal_mode.tcl $(ECO_DEPENDS)
-	@mkdir -p $(@D)/logs
-	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/liberal_mode.tcl
+# Spare-cell ECO of each change
+$(LIBERAL_DIR)/stamps/eco: $(A0_DB) FORCE
+	@$(STAMP) $@ $< eco/liberal_mode.tcl $(ECO_DEPENDS) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(A1_DIR)/6_eco.odb: $(LIBERAL_DIR)/6_eco.odb eco/time_wait_reopen.tcl $(ECO_DEPENDS)
+$(LIBERAL_DIR)/6_eco.odb: $(LIBERAL_DIR)/stamps/eco
 	@mkdir -p $(@D)/logs
-	ECO_INPUT=$< ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/time_wait_reopen.tcl
+	ECO_INPUT=$(A0_DB) ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/liberal_mode.tcl
 
-# Final views, GDS, patched sources and their netlist of one respin build
+$(A1_DIR)/stamps/eco: $(LIBERAL_DIR)/6_eco.odb FORCE
+	@$(STAMP) $@ $< eco/time_wait_reopen.tcl $(ECO_DEPENDS) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(A1_DIR)/6_eco.odb: $(A1_DIR)/stamps/eco
+	@mkdir -p $(@D)/logs
+	ECO_INPUT=$(LIBERAL_DIR)/6_eco.odb ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/time_wait_reopen.tcl
+
+# Final views, GDS, spare map, patched sources and their netlist of one respin build
 # Synthesis runs in the patched copy, which reaches the flow scripts through a link.
+# The sign-off command reads every path of a design description from the project's
+# root, so the copy gets a design.json whose sources and bench lie in the copy.
 define respin_build
-$(1)/7_final.odb: $(1)/6_eco.odb flow/finish.tcl $(COMMON) $(SDC_FILE)
+$(1)/stamps/final: $(1)/6_eco.odb FORCE
+	@$(STAMP) $$@ $$< flow/finish.tcl $(COMMON) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(1)/7_final.odb: $(1)/stamps/final
 	BUILD_DIR=$(1) $(OPENROAD) -log $(1)/logs/7_final.log flow/finish.tcl
 
 $(1)/7_final.gds: $(1)/7_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(1)/7_final.def $$@ > $(1)/logs/7_gds.log 2>&1 || (tail -20 $(1)/logs/7_gds.log; rm -f $$@; false)
 
-$(1)/src/.eco_patches: $(2)
-	scripts/apply_eco.sh $(1)/src $(2)
+$(1)/reports/spare_cells.csv: $(1)/7_final.odb flow/spare_map.tcl
+	BUILD_DIR=$(1) SPARE_MAP_DB=$(1)/7_final.odb SPARE_MAP_USED=1 openroad -exit -no_init flow/spare_map.tcl
 
-$(1)/1_synth.v: $(1)/src/.eco_patches flow/synth.tcl flow/config.tcl
+$(1)/stamps/sources: FORCE
+	@$(STAMP) $$@ $(2) $(ECO_SOURCES) scripts/apply_eco.sh
+
+$(1)/src/.eco_patches: $(1)/stamps/sources scripts/patched_design.py
+	scripts/apply_eco.sh $(1)/src $(2)
+	python3 scripts/patched_design.py $(1)/src
+
+$(1)/stamps/synth: $(1)/src/.eco_patches FORCE
+	@$(STAMP) $$@ $(2) $(RTL) flow/synth.tcl flow/config.tcl -- NUM_WAYS=$(NUM_WAYS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(1)/1_synth.v: $(1)/stamps/synth
 	@mkdir -p $(1)/logs
 	ln -sfn $(CURDIR)/flow $(1)/src/flow
 	cd $(1)/src && BUILD_DIR=$(abspath $(1)) yosys -q -l $(abspath $(1))/logs/1_synth.log -c flow/synth.tcl
@@ -326,17 +356,43 @@ $(eval $(call respin_build,$(LIBERAL_DIR),$(LIBERAL_PATCHES)))
 $(eval $(call respin_build,$(A1_DIR),$(A1_PATCHES)))
 
 # Register equivalence of each respin netlist with its patched RTL, and its fault case
-# The fault case compares A1 with A0's netlist, which must differ.
-EQUIV := $(PYTHON_EXE) scripts/eco_equiv.py --ignore-output scan_out
-
+# The fault case compares the respin with A0's netlist, which must differ.
 liberal-equiv: $(LIBERAL_DIR)/1_synth.v $(LIBERAL_DIR)/7_final.odb
-	$(EQUIV) --work $(LIBERAL_DIR)/equiv $(LIBERAL_DIR)/1_synth.v $(LIBERAL_DIR)/7_final.v
+	BUILD_DIR=$(LIBERAL_DIR) A0_DIR=$(A0_DIR) scripts/respin_equiv.sh
 
 a1-equiv: $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.odb
-	$(EQUIV) --work $(A1_DIR)/equiv $(A1_DIR)/1_synth.v $(A1_DIR)/7_final.v
+	BUILD_DIR=$(A1_DIR) A0_DIR=$(A0_DIR) scripts/respin_equiv.sh
+
+liberal-equiv-fault: $(LIBERAL_DIR)/7_final.odb
+	BUILD_DIR=$(LIBERAL_DIR) A0_DIR=$(A0_DIR) scripts/respin_equiv.sh --fault
 
 a1-equiv-fault: $(A1_DIR)/7_final.odb
-	$(EQUIV) --expect-fail --work $(A1_DIR)/equiv_fault $(A0_DIR)/1_synth.v $(A1_DIR)/7_final.v
+	BUILD_DIR=$(A1_DIR) A0_DIR=$(A0_DIR) scripts/respin_equiv.sh --fault
+
+# Hand-off views of the three builds
+$(eval $(call handoff_views,$(BUILD_DIR),a0))
+$(eval $(call handoff_views,$(LIBERAL_DIR),liberal))
+$(eval $(call handoff_views,$(A1_DIR),a1))
+
+# Sign-off of one respin build
+# A respin keeps A0's cells, placement, base layers and scan chains, which the command's
+# frozen check and the XOR hold to A0. Its own checks therefore leave out the placement
+# checks, read A0's chain reports, and add the XOR and the equivalence with the patched
+# RTL. The loop reserve of 120 ps is A0's and is spent by the respin, whose loop must
+# keep positive slack.
+RESPIN_CHECKS := xprop_reset clock_report scan_shift_sim loop_margin xor_base respin_equiv handoff_sdc handoff_timing
+
+define respin_signoff
+signoff-$(2): $(1)/7_final.gds $(1)/1_synth.v $(1)/reports/spare_cells.csv handoff-$(2)
+	-signoff run signoff/$(DESIGN)_$(2).toml -D build=$(1) -D base=$(A0_DIR) -j $(THREADS) $(SIGNOFF_ARGS) | tee $(1)/signoff.log
+	@mkdir -p $(1)/checks
+	BUILD_DIR=$(1) A0_DIR=$(A0_DIR) CHECKS_DIR=$(1)/checks OWN_CHECKS="$(RESPIN_CHECKS)" \
+	  RTL_DIR=$(1)/src/rtl XPROP_TB=$(1)/src/tests/xprop/xprop_reset_tb.sv SCAN_CHAIN_DIR=$(A0_DIR)/reports LOOP_MARGIN_PS=0 \
+	  scripts/run_own_checks.sh | tee $(1)/checks/own_checks.log; test $$$${PIPESTATUS[0]} -eq 0
+	@grep -q "^SIGNOFF PASS" $(1)/signoff.log
+endef
+$(eval $(call respin_signoff,$(LIBERAL_DIR),liberal))
+$(eval $(call respin_signoff,$(A1_DIR),a1))
 
 # Static IR drop of a sign-off run split by layer, on the worst pin of each supply net
 # The fault case runs on a copy in /tmp with VDD.current.csv cut in the middle of a line,

@@ -270,11 +270,10 @@ change it (sections TCP tracking and Registers).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of A0 to ``build/autoharp_nat/handoff/``. For a
-respin, name its folder, as in ``make handoff BUILD_DIR=build/autoharp_nat_a1``. The
-folder must already hold the respin's ``7_final.odb``, ``7_final.spef`` and
-``7_final.gds``, which its ECO scripts write, and the views are then written afresh
-on every call.
+``make handoff`` writes the views of every build to the ``handoff`` folder of its
+build folder (``build/autoharp_nat/handoff/`` for A0). ``make handoff-a0``,
+``make handoff-liberal`` and ``make handoff-a1`` write one build's views. A respin's
+views need its final database, which make builds from A0's with the ECO scripts.
 
 ================================  ==========================================================
 File                              Contents

@@ -8,6 +8,12 @@ set report_dir $::env(ECO_ROUTE_REPORTS)
 set stream [open $::env(ECO_ROUTE_NETS)]
 set touched [split [string trim [read $stream]] \n]
 close $stream
+set regular {}
+if {[info exists ::env(ECO_ROUTE_REGULAR)] && [file exists $::env(ECO_ROUTE_REGULAR)]} {
+  set stream [open $::env(ECO_ROUTE_REGULAR)]
+  set regular [split [string trim [read $stream]] \n]
+  close $stream
+}
 
 # Read the router's patches from a DEF, as {layer x y dx1 dy1 dx2 dy2} by net
 # The wire decoder gives no patch geometry through Tcl, so the patches are taken
@@ -944,9 +950,15 @@ set sorted [sort_touched]
 # Held as ordinary wires, every net of the block went through each router worker,
 # and one pass over the die took 51 minutes and 27 GB. As special wires they are
 # fixed shapes that the router keeps clear of.
+# The neighbours of an earlier round that broke a spacing rule stay ordinary wires.
 set held 0
+set ordinary {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $touched} {
+    continue
+  }
+  if {[$net getName] in $regular} {
+    lappend ordinary $net
     continue
   }
   if {[$net getWire] != "NULL"} {
@@ -971,6 +983,11 @@ foreach name $touched {
   set net [$block findNet $name]
   lassign [dict get $sorted $name] kind parts served
   set elements [concat {*}$parts]
+  if {$kind == "keep" && $name in $regular} {
+    lappend ordinary $net
+    dict set kept_steps $name {}
+    continue
+  }
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -1000,7 +1017,7 @@ foreach name $touched {
   lappend kept $net
 }
 set reused [llength [lsearch -all -not [dict values $kept_steps] {}]]
-puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, $reused keep part of their A0 wire, [llength $single] left with one pin"
+puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, $reused keep part of their A0 wire, [llength $single] left with one pin, [llength $ordinary] ordinary neighbours"
 if {[llength $kept] + [llength $single] + [llength [lsearch -all [dict values $sorted] keep*]] != [llength $touched]} {
   utl::error FLW 92 "[llength $touched] touched nets named, not all of them set up"
 }
@@ -1024,13 +1041,17 @@ write_def $routed_def
 set new_patches [read_patches $routed_def]
 file delete $routed_def
 set stream [open $::env(ECO_ROUTE_WIRES) w]
-foreach name $touched {
+set written [lsort -unique [concat $touched [lmap net $ordinary {$net getName}]]]
+foreach name $written {
   set net [$block findNet $name]
   if {$net in $single} {
     continue
   }
+  if {![dict exists $kept_steps $name]} {
+    dict set kept_steps $name {}
+  }
   set steps {}
-  set wire [expr {$net in $kept ? [$net getWire] : "NULL"}]
+  set wire [expr {$net in $kept || $net in $ordinary ? [$net getWire] : "NULL"}]
   if {$wire != "NULL"} {
     set net_patches [expr {[dict exists $new_patches $name] ? [dict get $new_patches $name] : {}}]
     set decoder [odb::dbWireDecoder]
@@ -1059,4 +1080,4 @@ foreach name $touched {
   puts $stream [list $name [concat $steps [dict get $kept_steps $name]]]
 }
 close $stream
-puts "ECO route: wrote the wires of [dict size $kept_steps] nets"
+puts "ECO route: wrote the wires of [llength $written] nets"

@@ -127,11 +127,18 @@ puts "ECO: CTRL word decoded from [join [lmap net $address_terms {$net getName}]
 # Report the slack before the change
 set before [slack_session before $input $changed_pins [iterm_names $window_loads]]
 
+# Carry the write data to the control cluster
+# The data register's QN comes from an SDFHx1 among the bus registers, about 100 um
+# away, and the added wire took its loads over the slew limit. Spare buffers at both
+# ends carry it.
+set wdata_point [inst_centre [find_inst {bus_wdata[2]_reg}]]
+set wdata_near [repeat_net $wdata_n $wdata_point $flop_point 60.0 liberal_wdata_n]
+
 # Hold the bit: D = reset & (CTRL write ? wdata[2] : bit)
 # With QN = !bit and the strobe in both polarities, !(write_n & QN | write & !wdata)
 # gives the held or the written value.
 set write_data [wire_spare [take_spare AND2x2 spare_*gate_* $flop_point] \
-  [list A $ctrl_write B $wdata_n] liberal_write_low]
+  [list A $ctrl_write B $wdata_near] liberal_write_low]
 set held [wire_spare [take_spare AOI21x1 spare_*gate_* $flop_point] \
   [list A1 $ctrl_write_n A2 $liberal_n B $write_data] liberal_held]
 set next [wire_spare [take_spare AND2x2 spare_*gate_* $flop_point] \

@@ -616,6 +616,7 @@ proc eco_route {report_dir} {
   # session can keep what serves their remaining pins.
   set database [file join $report_dir eco_route.odb]
   set names_file [file join $report_dir eco_route_nets.txt]
+  set regular_file [file join $report_dir eco_route_regular.txt]
   set wires_file [file join $report_dir eco_route_wires.txt]
   write_db $database
   set destroyed 0
@@ -629,63 +630,61 @@ proc eco_route {report_dir} {
   set stream [open $names_file w]
   puts $stream [join [lmap net $nets {$net getName}] \n]
   close $stream
-  file delete -force $wires_file $report_dir/6_eco_drc.rpt
   set ::env(ECO_ROUTE_DB) $database
   set ::env(ECO_ROUTE_NETS) $names_file
+  set ::env(ECO_ROUTE_REGULAR) $regular_file
   set ::env(ECO_ROUTE_WIRES) $wires_file
   set ::env(ECO_ROUTE_REPORTS) $report_dir
-  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-  # Stop on the first session that fails
-  # Old logs are removed first, so that a stale one is never read as this run's.
-  foreach step {access route} {
-    set log [file join $report_dir eco_route_$step.log]
-    file delete -force $log
-    set ::env(ECO_ROUTE_STEP) $step
-    puts "ECO: $step session, log $log"
-    if {[catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl >/dev/null 2>@1}]} {
-      set errors {}
-      if {[file exists $log]} {
-        set stream [open $log]
-        set errors [lsearch -all -inline -regexp [split [read $stream] \n] {^(\[ERROR|Error)}]
-        close $stream
-      }
-      foreach line $errors {
-        puts "  $line"
-      }
-      eco_fail "the ECO route's $step session failed, see $log"
-    }
-  }
-  if {![file exists $wires_file]} {
-    eco_fail "the ECO route wrote no wires, see $log"
-  }
-  foreach step {access route} {
-    set stream [open [file join $report_dir eco_route_$step.log]]
-    foreach line [split [read $stream] \n] {
-      if {[regexp {^(ECO route:|\[INFO DRT-0199\]|\[INFO GRT-0018\]|Total wire length =|Total number of vias =)} $line]} {
-        puts "  $line"
-      }
-    }
+  # Route, check the spacing around the new wires, and route again where it fails
+  # The route session holds every other net as special wiring, which the router keeps
+  # clear of by plain spacing only, so a corner of a new wire can come closer to a
+  # held one than the corner-to-corner rule allows. Each round starts again from the
+  # route database, with the neighbours that broke the rule as ordinary wires that the
+  # router checks and may mend. Their wires are then copied in as well.
+  set regular {}
+  set m1_regular {}
+  for {set round 1} {1} {incr round} {
+    set stream [open $regular_file w]
+    puts $stream [join [lmap net $regular {$net getName}] \n]
     close $stream
-  }
-
-  # Copy the new wires in
-  set stream [open $wires_file]
-  set copied 0
-  foreach line [split [string trim [read $stream]] \n] {
-    lassign $line name steps
-    set net [$::block findNet $name]
-    if {$net == "NULL" || [$net getWire] != "NULL"} {
-      eco_fail "net $name of the ECO route cannot take its wire here"
+    route_sessions $report_dir
+    set copied [copy_wires $wires_file [lsort -unique [concat $nets $regular]]]
+    puts "ECO: round $round copied the wires of $copied nets, [llength $regular] neighbours routed as ordinary wires"
+    set markers [spacing_markers $report_dir [lsort -unique [concat $nets $regular]] $round]
+    if {[llength $markers] == 0} {
+      break
     }
-    if {[llength $steps] > 0} {
-      copy_wire $net $steps
-      incr copied
+    set added 0
+    foreach marker $markers {
+      lassign $marker type layer sources
+      foreach name $sources {
+        set net [$::block findNet $name]
+        if {$net == "NULL"} {
+          eco_fail "the spacing check names $name, which is no net"
+        }
+        if {$net ni $regular} {
+          if {$net ni $nets} {
+            lappend m1_regular {*}[lindex [wire_walk [list $net]] 2]
+          }
+          lappend regular $net
+          incr added
+        }
+      }
+    }
+    if {$added == 0 || $round == 3} {
+      eco_fail "[llength $markers] spacing violations remain around the new wires after $round rounds"
+    }
+    foreach net [concat $nets $regular] {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  close $stream
   file delete {*}[glob -nocomplain [file rootname $database]*.odb [file rootname $database]*.def]
-  puts "ECO: copied the wires of $copied nets"
+  foreach net $regular {
+    puts "ECO: neighbour [$net getName] routed as an ordinary wire"
+  }
 
   # Count the router's violations and compare the wires
   set violations 0
@@ -702,6 +701,8 @@ proc eco_route {report_dir} {
     }
   }
   lassign [wire_walk $nets] after_um after_vias m1_after
+  lappend m1_before {*}$m1_regular
+  lappend m1_after {*}[lindex [wire_walk [lmap net $regular {expr {$net in $nets ? [continue] : $net}}]] 2]
   set added 0
   foreach shape $m1_after {
     set index [lsearch -exact $m1_before $shape]
@@ -721,6 +722,138 @@ proc eco_route {report_dir} {
   if {$violations > 0 || $unrouted > 0} {
     eco_fail "the ECO route left $violations violations and $unrouted unrouted nets"
   }
+}
+
+# Run the access and route sessions, and stop on the first that fails
+# Old logs are removed first, so that a stale one is never read as this run's.
+proc route_sessions {report_dir} {
+  file delete -force $::env(ECO_ROUTE_WIRES) $report_dir/6_eco_drc.rpt
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  foreach step {access route} {
+    set log [file join $report_dir eco_route_$step.log]
+    file delete -force $log
+    set ::env(ECO_ROUTE_STEP) $step
+    puts "ECO: $step session, log $log"
+    if {[catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_route.tcl >/dev/null 2>@1}]} {
+      set errors {}
+      if {[file exists $log]} {
+        set stream [open $log]
+        set errors [lsearch -all -inline -regexp [split [read $stream] \n] {^(\[ERROR|Error)}]
+        close $stream
+      }
+      foreach line $errors {
+        puts "  $line"
+      }
+      eco_fail "the ECO route's $step session failed, see $log"
+    }
+  }
+  if {![file exists $::env(ECO_ROUTE_WIRES)]} {
+    eco_fail "the ECO route wrote no wires, see $report_dir"
+  }
+  foreach step {access route} {
+    set stream [open [file join $report_dir eco_route_$step.log]]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^(ECO route:|\[INFO DRT-0199\]|\[INFO GRT-0018\]|Total wire length =|Total number of vias =)} $line]} {
+        puts "  $line"
+      }
+    }
+    close $stream
+  }
+}
+
+# Copy the new wires in, for the named nets only
+proc copy_wires {wires_file nets} {
+  set names [lmap net $nets {$net getName}]
+  set stream [open $wires_file]
+  set copied 0
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name steps
+    set net [$::block findNet $name]
+    if {$net == "NULL" || $name ni $names || [$net getWire] != "NULL"} {
+      eco_fail "net $name of the ECO route cannot take its wire here"
+    }
+    if {[llength $steps] > 0} {
+      copy_wire $net $steps
+      incr copied
+    }
+  }
+  close $stream
+  return $copied
+}
+
+# Check the routing rules around some nets on the spliced wiring
+# The check covers the nets' wires and 2 um around them, and only markers that name
+# one of the nets count. Returns {type layer sources} for each.
+proc spacing_markers {report_dir nets round} {
+  set x1 ""
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {$x1 == ""} {
+        lassign [list $x $y $x $y] x1 y1 x2 y2
+      } else {
+        set x1 [expr {min($x1, $x)}]
+        set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $x)}]
+        set y2 [expr {max($y2, $y)}]
+      }
+    }
+  }
+  if {$x1 == ""} {
+    return {}
+  }
+  set margin [expr {2 * $::dbu}]
+  set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  set file [file join $report_dir eco_spacing_$round.rpt]
+  file delete -force $file
+  puts [format "ECO: checking the rules from (%.1f, %.1f) to (%.1f, %.1f)" \
+    {*}[lmap value $box {expr {double($value) / $::dbu}}]]
+  drt::check_drc -box $box -output_file $file -marker_name eco_spacing_$round
+  if {![file exists $file]} {
+    eco_fail "the rule check wrote no report $file"
+  }
+  set names [lmap net $nets {$net getName}]
+  set markers {}
+  set total 0
+  set stream [open $file]
+  set type ""
+  set sources {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      incr total
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
+      set sources {}
+      foreach source $text {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend sources $name
+        }
+      }
+    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+      set ours 0
+      foreach name $sources {
+        if {$name in $names} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        lappend markers [list $type $layer $sources]
+        puts "ECO: rule check: $type on $layer between [join $sources {, }]"
+      }
+    }
+  }
+  close $stream
+  puts "ECO: rule check round $round: [llength $markers] markers on the routed nets, $total in the window"
+  return $markers
 }
 
 # Write a wire from the steps that the route session read from its decoder

@@ -59,7 +59,11 @@ run_check() {
   record "$name" "${PIPESTATUS[0]}"
 }
 
-for name in xprop_reset slvt_share clock_report check_floorplan spare_density scan_shift_sim latency_check loop_margin handoff_sdc handoff_timing; do
+# Pick the checks of the build
+# A respin shares A0's cells, placement and base layers, so its list leaves out the
+# placement checks and adds the base-layer XOR and the equivalence with its RTL.
+checks=${OWN_CHECKS:-xprop_reset slvt_share clock_report check_floorplan spare_density scan_shift_sim latency_check loop_margin handoff_sdc handoff_timing}
+for name in $checks; do
   run_check "$name"
 done
 

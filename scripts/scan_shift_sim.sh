@@ -22,8 +22,10 @@ chains=scan_chains
 if [[ $(basename "$database") == 4_place.odb ]]; then
     chains=scan_chains_place
 fi
-chain_report=$BUILD_DIR/reports/$chains.rpt
-chain_order=$BUILD_DIR/reports/$chains.csv
+# A respin keeps A0's chains, so its check reads A0's reports through SCAN_CHAIN_DIR.
+chain_dir=${SCAN_CHAIN_DIR:-$BUILD_DIR/reports}
+chain_report=$chain_dir/$chains.rpt
+chain_order=$chain_dir/$chains.csv
 work=$BUILD_DIR/scan_sim
 if ((fault)); then
     work=$BUILD_DIR/scan_sim_fault
