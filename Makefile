@@ -369,6 +369,19 @@ liberal-equiv-fault: $(LIBERAL_DIR)/7_final.odb
 a1-equiv-fault: $(A1_DIR)/7_final.odb
 	BUILD_DIR=$(A1_DIR) A0_DIR=$(A0_DIR) scripts/respin_equiv.sh --fault
 
+# Nets whose M1 items (wires, patches, via enclosures) differ from A0's, which is the
+# except list of each respin's frozen table, and the lister's fault case: a via that
+# no file defines must stop it, and a small pair of cases must give their two nets.
+.PHONY: m1-nets m1-nets-fault
+m1-nets: $(LIBERAL_DIR)/7_final.odb $(A1_DIR)/7_final.odb
+	python3 scripts/m1_changed_nets.py $(A0_DIR)/7_final.def $(LIBERAL_DIR)/7_final.def
+	python3 scripts/m1_changed_nets.py $(A0_DIR)/7_final.def $(A1_DIR)/7_final.def
+
+m1-nets-fault:
+	! python3 scripts/m1_changed_nets.py tests/cases/m1_changed_nets/base.def tests/cases/m1_changed_nets/bad.def
+	python3 scripts/m1_changed_nets.py tests/cases/m1_changed_nets/base.def tests/cases/m1_changed_nets/respin.def | grep -q 'except = \["a", "c"\]'
+	@echo "PASS m1-nets-fault: the lister refuses an undefined via and lists the changed nets of the cases"
+
 # Hand-off views of the three builds
 $(eval $(call handoff_views,$(BUILD_DIR),a0))
 $(eval $(call handoff_views,$(LIBERAL_DIR),liberal))
