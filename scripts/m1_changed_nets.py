@@ -77,7 +77,8 @@ def m1_items(path):
         if not stmt.startswith("-"):
             continue
         tokens = stmt.replace("(", " ( ").replace(")", " ) ").split()
-        name = tokens[1]
+        # DEF escapes brackets and slashes in names; print them as the database has them
+        name = re.sub(r"\\(.)", r"\1", tokens[1])
         items = set()
         starts = [k for k in range(2, len(tokens) - 1)
                   if tokens[k] == "+" and tokens[k + 1] in ROUTING]
