@@ -302,9 +302,10 @@ outputs, between the committed constraints on the final layout, the hand-off
 constraints on the same layout and the hand-off constraints in plain OpenSTA on the
 hand-off netlist and SPEF alone.
 
-The block is not signed off yet, and the README lists what is still open, so treat
-the present views as preliminary. The views of A1 and of the liberal build can be
-written only once their ECO scripts have built them.
+``make signoff`` builds the three builds and their views from an empty build folder
+and signs each off. The README gives each build's sign-off verdict, the run and
+commit that made it, and what is still open; treat the views of a build that is not
+signed off as preliminary.
 
 Known limitations
 -----------------
