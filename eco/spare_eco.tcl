@@ -644,6 +644,14 @@ proc eco_route {report_dir} {
   # router checks and may mend. Their wires are then copied in as well.
   set regular {}
   set m1_regular {}
+  # In r17 the second round left the liberal build's two corner-spacing markers where
+  # they were: with both nets ordinary, the route session's router found no violation
+  # and kept both wires. The rounds therefore stop after ECO_SPACING_ROUNDS (1 unless
+  # set), and markers that remain are written to eco_spacing_remaining.rpt and left for
+  # sign-off's routing and DRC checks to judge; they are not repaired.
+  set max_rounds [expr {[info exists ::env(ECO_SPACING_ROUNDS)] ? $::env(ECO_SPACING_ROUNDS) : 1}]
+  set remaining_file [file join $report_dir eco_spacing_remaining.rpt]
+  file delete -force $remaining_file
   for {set round 1} {1} {incr round} {
     set stream [open $regular_file w]
     puts $stream [join [lmap net $regular {$net getName}] \n]
@@ -656,6 +664,7 @@ proc eco_route {report_dir} {
       break
     }
     set added 0
+    set m1_saved $m1_regular
     foreach marker $markers {
       lassign $marker type layer sources
       foreach name $sources {
@@ -672,8 +681,17 @@ proc eco_route {report_dir} {
         }
       }
     }
-    if {$added == 0 || $round == 3} {
-      eco_fail "[llength $markers] spacing violations remain around the new wires after $round rounds"
+    if {$added == 0 || $round >= $max_rounds} {
+      set stream [open $remaining_file w]
+      foreach marker $markers {
+        puts $stream $marker
+      }
+      close $stream
+      puts "ECO: NOT REPAIRED: [llength $markers] rule-check markers between routed nets and their neighbours remain after $round rounds, listed in $remaining_file"
+      # The neighbours named in the last round are not routed again
+      set regular [lrange $regular 0 end-$added]
+      set m1_regular $m1_saved
+      break
     }
     foreach net [concat $nets $regular] {
       if {[$net getWire] != "NULL"} {
