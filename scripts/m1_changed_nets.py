@@ -6,8 +6,11 @@ Usage: m1_changed_nets.py BASE.def RESPIN.def
 For every regular net the script collects what the routing puts on M1: M1 wire
 segments, M1 rectangles (patches) and every via whose bottom layer is M1 (VIA12
 and the DEF's own generated vias with an M1 layer), each with its place. It
-prints the nets whose collections differ, split into nets with new M1 items and
-nets that lost M1 items, and then one TOML array of all of them.
+prints the nets with an M1 item that the other layout has nowhere at that place,
+split into nets with new M1 items and nets that lost M1 items, and then one TOML
+array of all of them. In r17 this reproduced the changes that sign-off's frozen
+check listed on M1 (18 nets for the liberal build, 26 for A1); a first version that
+compared each net with itself listed 38 and 54.
 
 This is the list for the except entry of the [frozen] table of a respin's
 sign-off configuration: the M1 item of signoff's frozen check counts the M1
@@ -165,8 +168,13 @@ def main():
         fail("usage: m1_changed_nets.py BASE.def RESPIN.def")
     base = m1_items(sys.argv[1])
     respin = m1_items(sys.argv[2])
-    added = sorted(n for n in respin if respin[n] - base.get(n, set()))
-    lost = sorted(n for n in base if base[n] - respin.get(n, set()))
+    # An M1 item counts as changed only where the other layout has no such item at
+    # that place on any net: a pin that moves to another net and keeps its via leaves
+    # the M1 shapes as they were.
+    base_all = set().union(*base.values())
+    respin_all = set().union(*respin.values())
+    added = sorted(n for n in respin if respin[n] - base_all)
+    lost = sorted(n for n in base if base[n] - respin_all)
     print(f"nets in base: {len(base)}, in respin: {len(respin)}")
     print(f"nets with new M1 items ({len(added)}): {' '.join(added)}")
     print(f"nets losing M1 items ({len(lost)}): {' '.join(lost)}")

@@ -18,12 +18,29 @@ gds = "$build/$final.gds"
 
 # Metal-only change against the A0 database
 # The liberal window flop is a spare flop that A0 already clocks from a core leaf and
-# stitches into a chain, and the ECO scripts add, move and remove no cell, so
-# nothing is excepted.
+# stitches into a chain, and the ECO scripts add, move and remove no cell.
+# The M1 item of the check counts the M1 enclosure of every V1 via as an M1 shape. The
+# respin joins spare pins, and its routes reach the pins of the nets that it touches,
+# through V1 vias that the ECO route places inside the cells' M1 pins, so the M1 mask
+# stays A0's; the XOR of every layer through M1 against A0's GDS checks the mask
+# itself (scripts/xor_base.sh). The except list holds the nets whose M1 items differ
+# from A0's, every one of them a net that the ECO script touched (reports/
+# eco_route_nets.txt of the build). It was written by scripts/m1_changed_nets.py from
+# the final DEFs of run r17 (make m1-nets).
 [frozen]
 start = "$base/$final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1"]
+except = [
+  "_03764_", "_09514_", "_18181_", "_27497_",
+  "liberal_ctrl_word", "liberal_held", "liberal_mode_n_0", "liberal_mode_n_1",
+  "liberal_next", "liberal_rdata", "liberal_read", "liberal_read_n",
+  "liberal_wdata_n_0", "liberal_wdata_n_1", "liberal_write_low", "rdata2_hold",
+  "reopen_action", "reopen_n", "reopen_state", "reopen_state_n",
+  "reopen_state_next", "spare_square_8_6_1_low_0", "spare_square_9_3_2_low_0", "spare_tracker_low_2",
+  "window_fail_tcp", "window_pass",
+]
+reason = "V1 vias added or removed inside M1 pins by the spare-cell rewiring and the rerouting of the touched nets; the M1 mask is unchanged, as the base-layer XOR against A0 shows"
 
 [[macro]]
 name = "fakeram_256x128"

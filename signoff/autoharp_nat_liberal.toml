@@ -33,15 +33,10 @@ start = "$base/$final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1"]
 except = [
-  "_03702_", "_03764_", "_09215_", "_21840_",
-  "_22667_", "_27497_", "_27501_", "_27502_",
-  "_36652_", "_36653_", "liberal_ctrl_word", "liberal_held",
+  "_03764_", "_27497_", "liberal_ctrl_word", "liberal_held",
   "liberal_mode_n_0", "liberal_mode_n_1", "liberal_next", "liberal_rdata",
   "liberal_read", "liberal_read_n", "liberal_wdata_n_0", "liberal_wdata_n_1",
-  "liberal_write_low", "net4932", "net6171", "net6194",
-  "net6220", "net7231", "rdata2_hold", "spare_ctrl_flop_2_QN",
-  "spare_ctrl_low_0", "spare_ctrl_low_1", "spare_ctrl_low_2", "spare_ctrl_low_4",
-  "spare_square_6_4_0_low_0", "spare_square_6_5_0_low_0", "spare_square_8_6_1_low_0", "spare_square_9_3_2_low_0",
+  "liberal_write_low", "rdata2_hold", "spare_square_8_6_1_low_0", "spare_square_9_3_2_low_0",
   "window_fail_tcp", "window_pass",
 ]
 reason = "V1 vias added or removed inside M1 pins by the spare-cell rewiring and the rerouting of the touched nets; the M1 mask is unchanged, as the base-layer XOR against A0 shows"
