@@ -238,7 +238,13 @@ liberal      ``make spare-map-respin RESPIN=liberal``         ``build/autoharp_n
 ===========  ===============================================  ==============================================
 
 The map of a respin adds the state of each spare (``spare``, ``used`` or ``tie``) and,
-for a used one, the nets that its pins now reach.
+for a used one, the nets that its pins now reach. A spare flop on a scan chain reads
+``used`` in every build, since its QN drives the next scan input; only the ``use``
+column (``D on ...``) tells a flop that an ECO took. The liberal build uses 14 spare
+gates and one spare flop of A0's 1,131 spares, near the control register decode and in
+three squares around it; A1 uses those and 5 gates of the tracker cluster, 19 gates and
+one flop in all (run r17). A later metal-only change can use any spare that the map of
+the revision it starts from lists as ``spare``.
 
 Revisions
 ---------
