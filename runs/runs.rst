@@ -29,6 +29,7 @@ r13  9223176  GDS, sign-off   -35.9     -221.8    -6.1 FF    0         0      7,
 r14  0d080a8  ECO, sign-off   +6.2      0         +1.0 FF    0         0      7,677       r14_eco_signoff.rst
 r15  2c5e9aa  slew clean-up   -35.4 *   n/a       +4.7 FF    0         0      n/a         r15_slew_cleanup.rst
 r16  708492e  ECO, sign-off   +5.8      0         +1.0 FF    0         0      7,677       r16_clean_signoff.rst
+r17  9442c06  A0, respins     +5.8      0         +1.0 FF    0         0      7,677       r17_release.rst
 ===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
 
 Two records sit beside the runs: ``ir_breakdown_r13.rst`` splits the static drop of
