@@ -302,3 +302,12 @@ Open
 * The liberal route session peaked at 7.4 GB, close to the 8 GB budgeted for a respin
   session beside a full detailed route. The first version of the placed vias reached 8.6 GB in its fourth pass.
 * The A1 build was made only with kept wires and placed vias, not with whole nets.
+
+In run r17
+----------
+
+``make signoff`` now builds and signs off both respins; their figures and sign-off
+verdicts on r17's A0 are in ``r17_release.rst``. Of the points above, the loop cost
+(62.9 ps of the reserve, loop slack 62.4 ps) and the XOR (no difference) stand; the
+sign-off DRC and routing checks found corner-to-corner spacing markers where ECO wires
+meet held A0 wires (2 in the liberal build, 5 in A1), which stay open.

@@ -6,54 +6,65 @@ connection in a four-way cuckoo key table, reads the connection record, checks t
 TCP window and state, rewrites addresses, ports, sequence and acknowledgement
 numbers with incremental checksum updates, and hands the header to the deparser
 with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
-1.2 GHz with sixteen 256x128 SRAMs. A0 is signed off: run r16 built it with one
-`make signoff` from an empty build folder, and every check of the sign-off passed. The
-run's own verdict was FAIL only because the pending list still held the slew row,
-which sign-off asked to remove; with the row removed, `signoff run` on the same build
-gives SIGNOFF PASS (r16b). The A1 respin and its liberal-only build are not signed off.
+1.2 GHz with sixteen 256x128 SRAMs, in three builds: A0, the first tape-out; the
+liberal build, A0 with the liberal window mode made with spare cells; and A1, the
+metal-only respin with the liberal window mode and the TIME_WAIT reopen.
+
+Sign-off of run r17 (`make signoff` from an empty build folder, see below):
+
+| Build | Sign-off verdict | Own checks |
+|---|---|---|
+| A0 | SIGNOFF PASS (28 passed): signed off | 10 of 10 passed |
+| liberal | SIGNOFF OPEN (27 passed; open: routing, drc), r17b: not signed off | 8 of 8 passed |
+| A1 | SIGNOFF OPEN (27 passed; open: routing, drc): not signed off | 8 of 8 passed |
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
-The picture shows the final block of run r16 without its filler cells: key-table
-pairs west of the spine, record pairs east of it, the corridor between the macro rows
-and the power straps.
+The picture shows A0's final block of run r17 (the same image as r16's) without its
+filler cells: key-table pairs west of the spine, record pairs east of it, the corridor
+between the macro rows and the power straps.
 
 ## Targets and results
 
-The figures come from run r16: `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit
-708492e in a clean clone with an empty build folder, from synthesis through the ECO
-stage, GDS, hand-off views, spare map, the whole `signoff run` and the own checks. Its
-verdict was FAIL on `electrical` alone, whose only failing item said that nothing fails
-under the pending row of the slew misses. Commit 490ace6 removed that row, and r16b
-ran `signoff run` with `--record` on the same build folder (no stage rebuilt) to give the
-verdict and `runs/signoff.csv`. The flow of this commit is that of 708492e. Records are
-in `runs/` (`runs/r16_clean_signoff.rst`).
+The figures come from run r17 (`runs/r17_release.rst`), in a clean clone with an empty
+build folder and 12 threads. `make signoff THREADS=12 SIGNOFF_JOBS=2
+SIGNOFF_ARGS=--record` at commit 9442c06 built A0 from synthesis through the ECO stage,
+GDS, hand-off views and spare map, and gave A0's whole `signoff run` and own checks.
+Its first liberal ECO was stopped (its spacing rounds could not end), and
+`make signoff-liberal signoff-a1` then ran in the same clone at commit 6d028fc, with
+every A0 stage's content stamp unchanged, to build and sign off both respins; the clone
+took the respins' except lists and pending rows (commits 52c0907 and e2b13c2, sign-off
+configuration only) before their sign-off runs. The liberal build's run failed `frozen`
+on its first except list, and r17b ran its whole `signoff run` again at e2b13c2 on the
+same build folder.
+A0's recorded figures equal r16's (commit 708492e, 8 threads). Records are in
+`runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 833 ps, every corner, both modes | +5.8 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +204.5 ps at FF; scan_shift +26.4 / +211.8 / +308.3 ps | sign-off `slack`, r16 | met |
-| Hold | 8 ps uncertainty, both modes | +11.2 ps at SS, +11.0 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r16 | met |
-| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r16 | met |
-| Loop cost of the respin | kept within the margin | liberal change 62.4 ps on r14's final A0 (loop slack 62.7 ps left), TIME_WAIT change 0 ps | `runs/a1_trial.rst` | within 120 ps |
+| Core clock, setup | 833 ps, every corner, both modes | +5.8 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +204.5 ps at FF; scan_shift +26.4 / +211.8 / +308.3 ps | sign-off `slack`, r17 | met |
+| Hold | 8 ps uncertainty, both modes | +11.2 ps at SS, +11.0 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r17 | met |
+| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r17 | met |
+| Loop cost of the respin | kept within the margin | liberal change 62.9 ps (loop slack 125.3 ps on A0, 62.4 ps on the liberal build and on A1), TIME_WAIT change 0 ps | ECO scripts and `scripts/loop_margin.tcl`, r17 | within 120 ps |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
 | Latency | constant, at most 16 cycles | 13 cycles for every packet | bench, `scripts/latency_check.sh` | met on RTL |
-| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r16 | met |
-| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan (r16), 56.0% final (r14) | floorplan check, sign-off | met |
-| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 572,875 um of wire | sign-off `routing`, r16 | met |
-| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r16 | met |
-| LVS | every pin on its net | passes | sign-off `lvs`, r16 | met |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV); two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r16 | met, 1.8% aim not reached |
-| Slew | Liberty limits (320 ps) | no pin over; worst 318.1 ps at SS (`delay_data[671]_reg/D`) | sign-off `electrical`, r16 | met |
-| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r16 | met |
-| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | passes (16 of 16 items); r14 read 58.4 ps and 38.2 ps on the same tree and clock edits | sign-off `clocks`, r16 | met |
-| ECO stage | tens of cells, routed in minutes | 42 added, 34 resized, 211 nets; 0 violations after 1 h 23 min of detailed routing | `flow/eco.tcl`, r16 | size met, time not |
-| SLVT share | at most 28% of cells | 0.16% | `scripts/slvt_share.tcl`, r16 | met |
-| Placed cells | about 50,000 | 45,746 placed, 52,796 final | sign-off, r16 | on target |
+| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r17 | met |
+| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan (r16, r17), 56.0% final (r14) | floorplan check, sign-off | met |
+| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 572,875 um of wire | sign-off `routing`, r17 | met |
+| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r17 | met |
+| LVS | every pin on its net | passes | sign-off `lvs`, r17 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV); two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r17 | met, 1.8% aim not reached |
+| Slew | Liberty limits (320 ps) | no pin over; worst 318.1 ps at SS (`delay_data[671]_reg/D`) | sign-off `electrical`, r17 | met |
+| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r17 | met |
+| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | passes (16 of 16 items); r14 read 58.4 ps and 38.2 ps on the same tree and clock edits | sign-off `clocks`, r17 | met |
+| ECO stage | tens of cells, routed in minutes | 42 added, 34 resized, 211 nets; 0 violations after 1 h 00 min of detailed routing at 12 threads (r16: 1 h 23 min at 8) | `flow/eco.tcl`, r17 | size met, time not |
+| SLVT share | at most 28% of cells | 0.16% | `scripts/slvt_share.tcl`, r17 | met |
+| Placed cells | about 50,000 | 45,746 placed, 52,796 final | sign-off, r17 | on target |
 | Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%; cluster spare flops on ungated leaves (counts of r14, whose placement r16 repeated byte for byte) | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r16 | met |
-| Power | reported at the workload | 88.3 mW at TT | sign-off `power`, r16 | reported |
-| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r16 | met |
-| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r16 | met |
-| A1 metal-only respin | both changes signed off, base layers unchanged | on r16's A0: liberal change 12 spare gates and 1 flop, A1 5 gates more, both routed to 0 violations, XOR through M1 with no difference on all 18 base layers, both equivalent to their patched RTL; neither through `signoff run` | `runs/a1_trial.rst` | open |
+| Power | reported at the workload | 88.3 mW at TT | sign-off `power`, r17 | reported |
+| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r17 | met |
+| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r17 | met |
+| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change 14 spare gates and 1 spare flop, TIME_WAIT change 5 gates more; all 18 base layers through M1 equal A0's (XOR); both respins equivalent to their patched RTL; every check of both sign-offs passes except 2 (liberal) and 5 (A1) corner-to-corner spacing markers on M2 and M3 where an ECO wire meets a held A0 wire | sign-off and own checks, r17 | open |
 
 ## What is closed and what is open
 
@@ -64,12 +75,17 @@ spare cells, scan stitching and its order by clock leaf with the shift simulatio
 placement with every port buffered, the clock tree, global and detailed routing to zero
 violations, the ECO stage on the routed database (setup, hold, slew, clock port skew and
 clock slew), GDS, LVS, DRC, the static IR drop, the tracker loop margin, the hand-off
-views and constraints of A0, and sign-off of A0 from an empty build folder (r16, r16b).
+views and constraints of A0, and sign-off of A0 from an empty build folder (r16, r16b,
+and r17 at 12 threads). The respin
+scripts of both changes, `make signoff` for all three builds, the hand-off views and
+spare maps of both respins, the base-layer XOR of both (no difference on any layer
+through M1, and its fault case), the equivalence of each respin to its patched RTL, and
+every sign-off check of both respins but routing and DRC.
 
 Open, each with its figure in `signoff/pending`:
 
-- The ECO stage's detailed route takes 1 h 23 min (its first passes cover the whole
-  die). The held-wiring route of the respin scripts routed the same repair's touched
+- The ECO stage's detailed route takes 1 h 00 min at 12 threads in r17 (1 h 23 min at
+  8 in r16), because its first passes cover the whole die. The held-wiring route of the respin scripts routed the same repair's touched
   nets on r13's database in a trial, but is not used by the stage.
 - Slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS). The ECO's
   `repair_design` does not see that pin with its 10% margin on the routed database, so
@@ -78,12 +94,15 @@ Open, each with its figure in `signoff/pending`:
   remain for the ECO to repair. The global route's estimate put the worst net at 182 ps
   where the extraction after detailed routing reads 338 ps, and that gap is not traced.
 - The static drop meets 2% but not the 1.8% aim.
-- The A1 respin: both respin scripts route to zero violations with A0's wires kept and
-  the new pins' vias placed inside the pins, leave every layer through M1 equal to A0's,
-  and are equivalent to their patched RTL (`runs/a1_trial.rst`, on r14's and r16's A0). The
-  liberal change takes 62.4 ps of the loop's 120 ps reserve. Neither respin has been
-  through `signoff run`, `make signoff` does not yet build them, their hand-off views
-  have not been written, and no `v1.0` tag exists.
+- Neither respin is signed off. Both give SIGNOFF OPEN: every check passes except
+  `routing` and `drc`, which fail only at corner-to-corner spacing markers (M2.S.6,
+  M3.S.6) where an ECO wire meets a held A0 wire, 2 in the liberal build and 5 in A1
+  (its own 3 and the liberal build's 2). The ECO route's router does not see them, and
+  routing both nets of each pair again as ordinary wires left them in place
+  (`runs/r17_release.rst`). The ECO scripts list them in
+  `reports/eco_spacing_remaining.rpt` and do not repair them. `v1.0` is not tagged,
+  because the release asks for SIGNOFF PASS or listed misses on every build from one
+  `make signoff`, and the respins' runs came from a second make on A0's build folder.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
@@ -112,12 +131,16 @@ coverage, mutants), the flow through placement, `signoff run --early` on the pla
 database, the floorplan check with its fault case and the fault case of the
 hand-off constraint check, and prints a pass and fail count. The flow alone is
 `make synth`, `make floorplan`, `make pdn` and `make place`. A stage is redone only when the content of its inputs changes.
-`make model` runs the Murphi models (outside CI). `make signoff` builds every
-stage to GDS and the hand-off views and then runs the whole `signoff` and the own
-checks (`scripts/run_own_checks.sh`, and with `--fault` each check on its bad
-input). It takes about four hours on eight threads, most of it in the detailed route
-(about 90 min, peak 27 GB) and the ECO stage's (83 min, peak 32 GB), so never run two
-detailed routes side by side on 48 GB. r16 took 5 h 18 min from an empty folder, own checks included. The ECO stage (`make eco`) is part of the chain:
+`make model` runs the Murphi models (outside CI). `make signoff` builds A0, the
+liberal build and A1 to GDS, spare map and hand-off views, and runs the whole `signoff`
+and the own checks on each (`scripts/run_own_checks.sh`, and with `--fault` each check
+on its bad input). A failure in one build does not stop the others, and the last lines
+give each build's verdict. `SIGNOFF_JOBS=2` runs A0's sign-off beside the respin
+layouts. A0's chain took 3 h 14 min to its final views at 12 threads in r17, most of it
+in the detailed route (1 h 10 min, peak 28.3 GB) and the ECO stage's (1 h 00 min, peak
+33.2 GB), so never run two detailed routes side by side on 48 GB; each respin's ECO
+script takes about half an hour, and each `signoff run` about 45 minutes. The ECO stage
+(`make eco`) is part of the chain:
 it extracts the routed database in a session of its own (`flow/eco_extract.tcl`),
 moves stray clock pins, buffers early port registers (`flow/eco_clock.tcl`), repairs
 slew with the hold buffers barred and moves the new repeaters halfway to their loads,
@@ -137,9 +160,9 @@ is written by OpenSTA from the committed constraints on the final layout, so it
 stands alone, and `scripts/handoff_sdc.sh` checks that it sources nothing and names
 no path outside the folder. `make handoff-timing` compares the worst slack of the
 committed constraints at every corner with that of the hand-off constraints, on the
-final layout and on the hand-off netlist and SPEF alone. A respin's views are written
-with `BUILD_DIR=build/autoharp_nat_a1` (or `build/autoharp_nat_liberal`) from the
-final database, parasitics and GDS that its ECO scripts leave there.
+final layout and on the hand-off netlist and SPEF alone. `make handoff-a0`,
+`make handoff-liberal` and `make handoff-a1` write one build's views into the `handoff`
+folder of its build folder, and `make handoff` all three.
 
 The A1 changes to the RTL, model, bench and interface are patches in `eco/`, and the
 frozen sources stay as they are. `make liberal-rtl` applies the liberal-mode patch
@@ -148,6 +171,17 @@ and `make a1-rtl` both patches to a copy under `$(BUILD_DIR)/eco`.
 picks runs), `make liberal-xprop` and `make a1-xprop` run the four-state reset
 check on it, and `make liberal-bench-fault` and `make a1-bench-fault` show the new
 runs failing on the A0 RTL. `scripts/run_bench.sh` runs the bench on any tree.
+`make liberal-layout` runs the liberal ECO script (`eco/liberal_mode.tcl`) on A0's final
+database and `make a1-layout` the TIME_WAIT script (`eco/time_wait_reopen.tcl`) on the
+liberal build's, each followed by its final views and GDS in `build/autoharp_nat_liberal`
+and `build/autoharp_nat_a1`. `make xor-base RESPIN=liberal` (or `a1`) XORs every layer
+through M1 of the respin's GDS against A0's with KLayout, and `make xor-base-fault`
+shows it failing on a copy with one cell moved. `make liberal-equiv` and `make a1-equiv`
+prove each respin's final netlist equivalent to its patched RTL, and their `-fault`
+targets show the proof failing against A0's netlist. `make spare-map-respin RESPIN=...`
+writes a respin's spare map with the spares it used, and `make m1-nets` lists the nets
+whose M1 items differ from A0's, which are the except lists of the respins' frozen tables
+(`make m1-nets-fault` shows the lister refusing a bad input).
 
 ## Layout of the repository
 
