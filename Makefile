@@ -298,7 +298,7 @@ A0_DB ?= $(A0_DIR)/7_final.odb
 LIBERAL_DIR ?= build/$(DESIGN)_liberal
 A1_DIR ?= build/$(DESIGN)_a1
 ECO_SOURCES := $(sort $(shell find rtl model tb doc sim tests -type f)) design.json
-ECO_DEPENDS := eco/spare_eco.tcl eco/eco_route.tcl eco/eco_slack.tcl $(COMMON) $(SDC_FILE)
+ECO_DEPENDS := eco/spare_eco.tcl eco/eco_route.tcl eco/eco_check.tcl eco/eco_slack.tcl $(COMMON) $(SDC_FILE)
 
 .PHONY: liberal-layout a1-layout liberal-equiv a1-equiv liberal-equiv-fault a1-equiv-fault handoff-a0 handoff-liberal handoff-a1 signoff-a0 signoff-liberal signoff-a1
 

@@ -8,10 +8,19 @@ set report_dir $::env(ECO_ROUTE_REPORTS)
 set stream [open $::env(ECO_ROUTE_NETS)]
 set touched [split [string trim [read $stream]] \n]
 close $stream
-set regular {}
-if {[info exists ::env(ECO_ROUTE_REGULAR)] && [file exists $::env(ECO_ROUTE_REGULAR)]} {
-  set stream [open $::env(ECO_ROUTE_REGULAR)]
-  set regular [split [string trim [read $stream]] \n]
+# Routing keep-outs of this round, as {layer x1 y1 x2 y2} in database units
+set keepouts {}
+if {[info exists ::env(ECO_ROUTE_KEEPOUTS)] && [file exists $::env(ECO_ROUTE_KEEPOUTS)]} {
+  set stream [open $::env(ECO_ROUTE_KEEPOUTS)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line == ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      utl::error FLW 96 "keep-out line '$line' is not {layer x1 y1 x2 y2}"
+    }
+    lappend keepouts $line
+  }
   close $stream
 }
 
@@ -950,15 +959,9 @@ set sorted [sort_touched]
 # Held as ordinary wires, every net of the block went through each router worker,
 # and one pass over the die took 51 minutes and 27 GB. As special wires they are
 # fixed shapes that the router keeps clear of.
-# The neighbours of an earlier round that broke a spacing rule stay ordinary wires.
 set held 0
-set ordinary {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $touched} {
-    continue
-  }
-  if {[$net getName] in $regular} {
-    lappend ordinary $net
     continue
   }
   if {[$net getWire] != "NULL"} {
@@ -983,11 +986,6 @@ foreach name $touched {
   set net [$block findNet $name]
   lassign [dict get $sorted $name] kind parts served
   set elements [concat {*}$parts]
-  if {$kind == "keep" && $name in $regular} {
-    lappend ordinary $net
-    dict set kept_steps $name {}
-    continue
-  }
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -1017,7 +1015,7 @@ foreach name $touched {
   lappend kept $net
 }
 set reused [llength [lsearch -all -not [dict values $kept_steps] {}]]
-puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, $reused keep part of their A0 wire, [llength $single] left with one pin, [llength $ordinary] ordinary neighbours"
+puts "ECO route: $held nets held as special wiring, [llength $kept] nets to route, $reused keep part of their A0 wire, [llength $single] left with one pin"
 if {[llength $kept] + [llength $single] + [llength [lsearch -all [dict values $sorted] keep*]] != [llength $touched]} {
   utl::error FLW 92 "[llength $touched] touched nets named, not all of them set up"
 }
@@ -1027,6 +1025,18 @@ if {[llength $kept] + [llength $single] + [llength [lsearch -all [dict values $s
 # beside the new ones: it then stops on pins that no guide of a held net visits.
 foreach net [$block getNets] {
   $net clearGuides
+}
+
+# Keep the new wires off the corners that an earlier round's rule check marked
+# The keep-outs are routing obstructions of this session's copy only.
+set tech [[ord::get_db] getTech]
+foreach keepout $keepouts {
+  lassign $keepout layer x1 y1 x2 y2
+  if {[$tech findLayer $layer] == "NULL"} {
+    utl::error FLW 97 "keep-out layer $layer is not in the technology"
+  }
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  puts "ECO route: keep-out on $layer from ($x1, $y1) to ($x2, $y2)"
 }
 
 # Route the touched nets
@@ -1041,7 +1051,7 @@ write_def $routed_def
 set new_patches [read_patches $routed_def]
 file delete $routed_def
 set stream [open $::env(ECO_ROUTE_WIRES) w]
-set written [lsort -unique [concat $touched [lmap net $ordinary {$net getName}]]]
+set written [lsort -unique $touched]
 foreach name $written {
   set net [$block findNet $name]
   if {$net in $single} {
@@ -1051,7 +1061,7 @@ foreach name $written {
     dict set kept_steps $name {}
   }
   set steps {}
-  set wire [expr {$net in $kept || $net in $ordinary ? [$net getWire] : "NULL"}]
+  set wire [expr {$net in $kept ? [$net getWire] : "NULL"}]
   if {$wire != "NULL"} {
     set net_patches [expr {[dict exists $new_patches $name] ? [dict get $new_patches $name] : {}}]
     set decoder [odb::dbWireDecoder]

@@ -616,7 +616,7 @@ proc eco_route {report_dir} {
   # session can keep what serves their remaining pins.
   set database [file join $report_dir eco_route.odb]
   set names_file [file join $report_dir eco_route_nets.txt]
-  set regular_file [file join $report_dir eco_route_regular.txt]
+  set keepout_file [file join $report_dir eco_route_keepouts.txt]
   set wires_file [file join $report_dir eco_route_wires.txt]
   write_db $database
   set destroyed 0
@@ -632,77 +632,67 @@ proc eco_route {report_dir} {
   close $stream
   set ::env(ECO_ROUTE_DB) $database
   set ::env(ECO_ROUTE_NETS) $names_file
-  set ::env(ECO_ROUTE_REGULAR) $regular_file
+  set ::env(ECO_ROUTE_KEEPOUTS) $keepout_file
   set ::env(ECO_ROUTE_WIRES) $wires_file
   set ::env(ECO_ROUTE_REPORTS) $report_dir
 
-  # Route, check the spacing around the new wires, and route again where it fails
-  # The route session holds every other net as special wiring, which the router keeps
-  # clear of by plain spacing only, so a corner of a new wire can come closer to a
-  # held one than the corner-to-corner rule allows. Each round starts again from the
-  # route database, with the neighbours that broke the rule as ordinary wires that the
-  # router checks and may mend. Their wires are then copied in as well.
-  set regular {}
-  set m1_regular {}
-  # In r17 the second round left the liberal build's two corner-spacing markers where
-  # they were: with both nets ordinary, the route session's router found no violation
-  # and kept both wires. The rounds therefore stop after ECO_SPACING_ROUNDS (1 unless
-  # set), and markers that remain are written to eco_spacing_remaining.rpt and left for
-  # sign-off's routing and DRC checks to judge; they are not repaired.
-  set max_rounds [expr {[info exists ::env(ECO_SPACING_ROUNDS)] ? $::env(ECO_SPACING_ROUNDS) : 1}]
+  # Route, check the rules around the new wires, and route again where they fail
+  # The route session holds every other net as special wiring. Its router keeps
+  # clear of that by plain spacing, but not by the corner-to-corner rule, so a
+  # corner of a new wire can come closer to a held one than that rule allows. In
+  # r17 the rule check found two such corners in the liberal build and three more
+  # in A1; routing the held neighbour as an ordinary wire as well did not move them,
+  # since the route session's router saw no violation there either.
+  # Each further round therefore starts again from the route database with a
+  # routing keep-out on the marker's layer over each marker found so far, grown by
+  # KEEPOUT_GROW on every side. The keep-out stands only in the route session's
+  # copy of the database. A new wire cannot touch it, and keeps its plain spacing
+  # from it, so it leaves the held corner. The rounds stop after ECO_SPACING_ROUNDS
+  # (3 unless set); markers that remain are written to eco_spacing_remaining.rpt,
+  # marked NOT REPAIRED, and left for sign-off's routing and DRC checks to judge.
+  set max_rounds [expr {[info exists ::env(ECO_SPACING_ROUNDS)] ? $::env(ECO_SPACING_ROUNDS) : 3}]
+  set grow [expr {round(0.004 * $::dbu)}]
+  set keepouts {}
   set remaining_file [file join $report_dir eco_spacing_remaining.rpt]
   file delete -force $remaining_file
   for {set round 1} {1} {incr round} {
-    set stream [open $regular_file w]
-    puts $stream [join [lmap net $regular {$net getName}] \n]
+    set stream [open $keepout_file w]
+    foreach keepout $keepouts {
+      puts $stream $keepout
+    }
     close $stream
     route_sessions $report_dir
-    set copied [copy_wires $wires_file [lsort -unique [concat $nets $regular]]]
-    puts "ECO: round $round copied the wires of $copied nets, [llength $regular] neighbours routed as ordinary wires"
-    set markers [spacing_markers $report_dir [lsort -unique [concat $nets $regular]] $round]
+    set copied [copy_wires $wires_file $nets]
+    puts "ECO: round $round copied the wires of $copied nets, [llength $keepouts] keep-outs"
+    set markers [spacing_markers $report_dir $nets $round]
     if {[llength $markers] == 0} {
       break
     }
-    set added 0
-    set m1_saved $m1_regular
-    foreach marker $markers {
-      lassign $marker type layer sources
-      foreach name $sources {
-        set net [$::block findNet $name]
-        if {$net == "NULL"} {
-          eco_fail "the spacing check names $name, which is no net"
-        }
-        if {$net ni $regular} {
-          if {$net ni $nets} {
-            lappend m1_regular {*}[lindex [wire_walk [list $net]] 2]
-          }
-          lappend regular $net
-          incr added
-        }
-      }
-    }
-    if {$added == 0 || $round >= $max_rounds} {
+    if {$round >= $max_rounds} {
       set stream [open $remaining_file w]
       foreach marker $markers {
         puts $stream $marker
       }
       close $stream
       puts "ECO: NOT REPAIRED: [llength $markers] rule-check markers between routed nets and their neighbours remain after $round rounds, listed in $remaining_file"
-      # The neighbours named in the last round are not routed again
-      set regular [lrange $regular 0 end-$added]
-      set m1_regular $m1_saved
       break
     }
-    foreach net [concat $nets $regular] {
+    foreach marker $markers {
+      lassign $marker type layer sources box
+      lassign $box x1 y1 x2 y2
+      set keepout [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+      puts "ECO: keep-out on $layer from ([expr {double([lindex $keepout 1]) / $::dbu}], [expr {double([lindex $keepout 2]) / $::dbu}]) to ([expr {double([lindex $keepout 3]) / $::dbu}], [expr {double([lindex $keepout 4]) / $::dbu}]) for $type between [join $sources {, }]"
+      if {$keepout ni $keepouts} {
+        lappend keepouts $keepout
+      }
+    }
+    foreach net $nets {
       if {[$net getWire] != "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
   }
   file delete {*}[glob -nocomplain [file rootname $database]*.odb [file rootname $database]*.def]
-  foreach net $regular {
-    puts "ECO: neighbour [$net getName] routed as an ordinary wire"
-  }
 
   # Count the router's violations and compare the wires
   set violations 0
@@ -719,8 +709,6 @@ proc eco_route {report_dir} {
     }
   }
   lassign [wire_walk $nets] after_um after_vias m1_after
-  lappend m1_before {*}$m1_regular
-  lappend m1_after {*}[lindex [wire_walk [lmap net $regular {expr {$net in $nets ? [continue] : $net}}]] 2]
   set added 0
   foreach shape $m1_after {
     set index [lsearch -exact $m1_before $shape]
@@ -806,7 +794,7 @@ proc copy_wires {wires_file nets} {
 # one net alone is left out. The rule check marks such shapes on A0's own nets all over
 # the window too (r17, liberal: 179 markers of one net in the window, 4 of them on a routed net, where
 # A0's detailed route had counted no violation), so they are no trace of the ECO route.
-# Returns {type layer sources} for each counted marker.
+# Returns {type layer sources box} for each counted marker, the box in database units.
 proc spacing_markers {report_dir nets round} {
   set x1 ""
   foreach net $nets {
@@ -840,7 +828,22 @@ proc spacing_markers {report_dir nets round} {
   file delete -force $file
   puts [format "ECO: checking the rules from (%.1f, %.1f) to (%.1f, %.1f)" \
     {*}[lmap value $box {expr {double($value) / $::dbu}}]]
-  drt::check_drc -box $box -output_file $file -marker_name eco_spacing_$round
+  # The check runs in a session of its own on a copy of the database. The router
+  # keeps the design that its first check read, so a second drt::check_drc in this
+  # session would judge the first round's wires again (r17's second round, and the
+  # first trial of the keep-outs, reported the first round's markers unchanged).
+  set database [file join $report_dir eco_check.odb]
+  set log [file join $report_dir eco_check_$round.log]
+  file delete -force $log
+  write_db $database
+  set ::env(ECO_CHECK_DB) $database
+  set ::env(ECO_CHECK_BOX) $box
+  set ::env(ECO_CHECK_REPORT) $file
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  if {[catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_check.tcl >/dev/null 2>@1}]} {
+    eco_fail "the rule check session failed, see $log"
+  }
+  file delete -force $database
   if {![file exists $file]} {
     eco_fail "the rule check wrote no report $file"
   }
@@ -864,7 +867,7 @@ proc spacing_markers {report_dir nets round} {
           lappend sources $name
         }
       }
-    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer]} {
       set sources [lsort -unique $sources]
       set ours 0
       foreach name $sources {
@@ -880,8 +883,11 @@ proc spacing_markers {report_dir nets round} {
         puts "ECO: rule check: $type on $layer of [lindex $sources 0] alone, not counted"
         continue
       }
-      lappend markers [list $type $layer $sources]
-      puts "ECO: rule check: $type on $layer between [join $sources {, }]"
+      set box [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $::dbu)}}]
+      lappend markers [list $type $layer $sources $box]
+      puts "ECO: rule check: $type on $layer between [join $sources {, }] at ($bx1, $by1) - ($bx2, $by2)"
+    } elseif {[regexp {^\s*bbox} $line]} {
+      eco_fail "the rule check's line '$line' in $file is not understood"
     }
   }
   close $stream
