@@ -639,18 +639,21 @@ proc eco_route {report_dir} {
   # Route, check the rules around the new wires, and route again where they fail
   # The route session holds every other net as special wiring. Its router keeps
   # clear of that by plain spacing, but not by the corner-to-corner rule, so a
-  # corner of a new wire can come closer to a held one than that rule allows. In
-  # r17 the rule check found two such corners in the liberal build and three more
-  # in A1; routing the held neighbour as an ordinary wire as well did not move them,
-  # since the route session's router saw no violation there either.
-  # Each further round therefore starts again from the route database with a
-  # routing keep-out on the marker's layer over each marker found so far, grown by
-  # KEEPOUT_GROW on every side. The keep-out stands only in the route session's
-  # copy of the database. A new wire cannot touch it, and keeps its plain spacing
-  # from it, so it leaves the held corner. The rounds stop after ECO_SPACING_ROUNDS
-  # (3 unless set); markers that remain are written to eco_spacing_remaining.rpt,
-  # marked NOT REPAIRED, and left for sign-off's routing and DRC checks to judge.
-  set max_rounds [expr {[info exists ::env(ECO_SPACING_ROUNDS)] ? $::env(ECO_SPACING_ROUNDS) : 3}]
+  # corner of a new wire can come closer to a held one than that rule allows, and
+  # the router's own patch against such a corner can leave it too close still. A
+  # kept part of a net is a fixed pin there, so a via enclosure left alone on it can
+  # break the minimum area unseen. The rule check after each round therefore reads
+  # the spliced database in a session of its own and counts the markers on routed
+  # nets that the same window of the ECO's input database does not have.
+  # A lone line under the minimum area gets a patch of the length it needs, and the
+  # check runs again. Each further round starts again from the route database with
+  # a routing keep-out on the marker's layer over each marker found so far, grown by
+  # 4 nm on every side; the keep-outs stand only in the route session's copy of the
+  # database. A new wire cannot touch one and keeps its plain spacing from it, so it
+  # leaves the marked place. The rounds stop after ECO_SPACING_ROUNDS (4 unless set);
+  # markers that remain are written to eco_spacing_remaining.rpt, marked NOT
+  # REPAIRED, and left for sign-off's routing and DRC checks to judge.
+  set max_rounds [expr {[info exists ::env(ECO_SPACING_ROUNDS)] ? $::env(ECO_SPACING_ROUNDS) : 4}]
   set grow [expr {round(0.004 * $::dbu)}]
   set keepouts {}
   set remaining_file [file join $report_dir eco_spacing_remaining.rpt]
@@ -662,9 +665,20 @@ proc eco_route {report_dir} {
     }
     close $stream
     route_sessions $report_dir
-    set copied [copy_wires $wires_file $nets]
-    puts "ECO: round $round copied the wires of $copied nets, [llength $keepouts] keep-outs"
-    set markers [spacing_markers $report_dir $nets $round]
+    set steps_by_net [copy_wires $wires_file $nets]
+    puts "ECO: round $round copied the wires of [dict size $steps_by_net] nets, [llength $keepouts] keep-outs"
+    if {$round == 1} {
+      set window [check_window $nets]
+      if {$window == {}} {
+        break
+      }
+      set baseline [rule_check $report_dir $window input $::env(ECO_INPUT)]
+      puts "ECO: rule check of the input: [llength $baseline] markers in the window"
+    }
+    set markers [new_markers [rule_check $report_dir $window $round] $baseline $nets $round]
+    if {[patch_min_area $markers $steps_by_net] > 0} {
+      set markers [new_markers [rule_check $report_dir $window ${round}_patched] $baseline $nets ${round}_patched]
+    }
     if {[llength $markers] == 0} {
       break
     }
@@ -674,16 +688,20 @@ proc eco_route {report_dir} {
         puts $stream $marker
       }
       close $stream
-      puts "ECO: NOT REPAIRED: [llength $markers] rule-check markers between routed nets and their neighbours remain after $round rounds, listed in $remaining_file"
+      puts "ECO: NOT REPAIRED: [llength $markers] rule-check markers on routed nets remain after $round rounds, listed in $remaining_file"
       break
     }
     foreach marker $markers {
       lassign $marker type layer sources box
+      # A keep-out over a net's own short line would bar the net from itself
+      if {$type == "Min Area"} {
+        continue
+      }
       lassign $box x1 y1 x2 y2
       set keepout [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
-      puts "ECO: keep-out on $layer from ([expr {double([lindex $keepout 1]) / $::dbu}], [expr {double([lindex $keepout 2]) / $::dbu}]) to ([expr {double([lindex $keepout 3]) / $::dbu}], [expr {double([lindex $keepout 4]) / $::dbu}]) for $type between [join $sources {, }]"
       if {$keepout ni $keepouts} {
         lappend keepouts $keepout
+        puts "ECO: keep-out on $layer from ([expr {double([lindex $keepout 1]) / $::dbu}], [expr {double([lindex $keepout 2]) / $::dbu}]) to ([expr {double([lindex $keepout 3]) / $::dbu}], [expr {double([lindex $keepout 4]) / $::dbu}]) for $type of [join $sources {, }]"
       }
     }
     foreach net $nets {
@@ -768,10 +786,11 @@ proc route_sessions {report_dir} {
 }
 
 # Copy the new wires in, for the named nets only
+# Returns the steps of each copied wire by net name.
 proc copy_wires {wires_file nets} {
   set names [lmap net $nets {$net getName}]
   set stream [open $wires_file]
-  set copied 0
+  set copied [dict create]
   foreach line [split [string trim [read $stream]] \n] {
     lassign $line name steps
     set net [$::block findNet $name]
@@ -780,22 +799,15 @@ proc copy_wires {wires_file nets} {
     }
     if {[llength $steps] > 0} {
       copy_wire $net $steps
-      incr copied
+      dict set copied $name $steps
     }
   }
   close $stream
   return $copied
 }
 
-# Check the routing rules around some nets on the spliced wiring
-# The check covers the nets' wires and 2 um around them. Only markers between one of
-# the nets and another net count: those are the spacing faults that the route session
-# cannot see, because it holds the other net as special wiring. A marker that names
-# one net alone is left out. The rule check marks such shapes on A0's own nets all over
-# the window too (r17, liberal: 179 markers of one net in the window, 4 of them on a routed net, where
-# A0's detailed route had counted no violation), so they are no trace of the ECO route.
-# Returns {type layer sources box} for each counted marker, the box in database units.
-proc spacing_markers {report_dir nets round} {
+# The window of the rule check: the nets' wires and 2 um around them, in database units
+proc check_window {nets} {
   set x1 ""
   foreach net $nets {
     set wire [$net getWire]
@@ -823,19 +835,28 @@ proc spacing_markers {report_dir nets round} {
     return {}
   }
   set margin [expr {2 * $::dbu}]
-  set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  set file [file join $report_dir eco_spacing_$round.rpt]
-  file delete -force $file
-  puts [format "ECO: checking the rules from (%.1f, %.1f) to (%.1f, %.1f)" \
+  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+# Run the router's checker on a window of a database, in a session of its own
+# The router keeps the design that its first check read, so a second drt::check_drc
+# in this session would judge the first round's wires again (r17's second round, and
+# the first trial of the keep-outs, reported the first round's markers unchanged).
+# With no database given, this session's database is written and checked.
+# Returns {type layer sources box} for every marker, sources as net names (or
+# inst:NAME for a cell), the box in database units.
+proc rule_check {report_dir box tag {database {}}} {
+  set file [file join $report_dir eco_spacing_$tag.rpt]
+  set log [file join $report_dir eco_check_$tag.log]
+  file delete -force $file $log
+  set written 0
+  if {$database == {}} {
+    set database [file join $report_dir eco_check.odb]
+    write_db $database
+    set written 1
+  }
+  puts [format "ECO: checking the rules of %s from (%.1f, %.1f) to (%.1f, %.1f)" [file tail $database] \
     {*}[lmap value $box {expr {double($value) / $::dbu}}]]
-  # The check runs in a session of its own on a copy of the database. The router
-  # keeps the design that its first check read, so a second drt::check_drc in this
-  # session would judge the first round's wires again (r17's second round, and the
-  # first trial of the keep-outs, reported the first round's markers unchanged).
-  set database [file join $report_dir eco_check.odb]
-  set log [file join $report_dir eco_check_$round.log]
-  file delete -force $log
-  write_db $database
   set ::env(ECO_CHECK_DB) $database
   set ::env(ECO_CHECK_BOX) $box
   set ::env(ECO_CHECK_REPORT) $file
@@ -843,56 +864,118 @@ proc spacing_markers {report_dir nets round} {
   if {[catch {exec openroad -threads $threads -exit -no_init -log $log $::eco_dir/eco_check.tcl >/dev/null 2>@1}]} {
     eco_fail "the rule check session failed, see $log"
   }
-  file delete -force $database
+  if {$written} {
+    file delete -force $database
+  }
   if {![file exists $file]} {
     eco_fail "the rule check wrote no report $file"
   }
-  set names [lmap net $nets {$net getName}]
   set markers {}
-  set total 0
-  set single 0
-  set stream [open $file]
   set type ""
   set sources {}
+  set stream [open $file]
   foreach line [split [read $stream] \n] {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
-      incr total
       set sources {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
       set sources {}
       foreach source $text {
+        # The report escapes brackets as DEF does
+        regsub -all {\\(.)} $source {\1} source
         if {[regexp {^net:(.*)$} $source -> name]} {
-          # The report escapes brackets as DEF does
-          regsub -all {\\(.)} $name {\1} name
           lappend sources $name
+        } else {
+          lappend sources $source
         }
       }
     } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer]} {
-      set sources [lsort -unique $sources]
-      set ours 0
-      foreach name $sources {
-        if {$name in $names} {
-          set ours 1
-        }
-      }
-      if {!$ours} {
-        continue
-      }
-      if {[llength $sources] < 2} {
-        incr single
-        puts "ECO: rule check: $type on $layer of [lindex $sources 0] alone, not counted"
-        continue
-      }
       set box [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $::dbu)}}]
-      lappend markers [list $type $layer $sources $box]
-      puts "ECO: rule check: $type on $layer between [join $sources {, }] at ($bx1, $by1) - ($bx2, $by2)"
-    } elseif {[regexp {^\s*bbox} $line]} {
+      lappend markers [list $type $layer [lsort -unique $sources] $box]
+    } elseif {[string trim $line] != ""} {
       eco_fail "the rule check's line '$line' in $file is not understood"
     }
   }
   close $stream
-  puts "ECO: rule check round $round: [llength $markers] markers between a routed net and another net, $single of a routed net alone, $total in the window"
   return $markers
+}
+
+# The markers that the ECO made
+# A marker counts when it names one of the nets and was not in the same window of the
+# ECO's input database. The checker marks shapes of one net alone all over the window
+# on A0's own wiring too (r17, liberal: 179 such markers in the window, where A0's
+# detailed route and sign-off's routing check count none), and those stand in the
+# input's check as well. Everything else that names a routed net counts: corners that
+# the route session's router does not see against held wiring, and shapes that
+# were fixed pins there, such as a lone via enclosure that breaks the minimum area.
+proc new_markers {markers baseline nets tag} {
+  set names [lmap net $nets {$net getName}]
+  set counted {}
+  set old 0
+  foreach marker $markers {
+    lassign $marker type layer sources box
+    set ours 0
+    foreach name $sources {
+      if {$name in $names} {
+        set ours 1
+      }
+    }
+    if {!$ours} {
+      continue
+    }
+    if {$marker in $baseline} {
+      incr old
+      continue
+    }
+    lappend counted $marker
+    puts "ECO: rule check: $type on $layer of [join $sources {, }] at ([join [lrange $box 0 1] {, }]) - ([join [lrange $box 2 3] {, }])"
+  }
+  puts "ECO: rule check $tag: [llength $counted] new markers on routed nets, $old as in the input, [llength $markers] in the window"
+  return $counted
+}
+
+# Give a lone line of a routed net that breaks the minimum area the length it needs
+# A marker of the minimum area on one routed net alone, whose box is one wire width
+# across, gets a patch over the box, lengthened equally at both ends along the layer's
+# direction to the layer's area. Returns the number of patches.
+proc patch_min_area {markers steps_by_net} {
+  set tech [[ord::get_db] getTech]
+  set patched 0
+  foreach marker $markers {
+    lassign $marker type layer sources box
+    if {$type != "Min Area" || [llength $sources] != 1 || ![dict exists $steps_by_net [lindex $sources 0]]} {
+      continue
+    }
+    set name [lindex $sources 0]
+    set layer_object [$tech findLayer $layer]
+    lassign $box x1 y1 x2 y2
+    set width [$layer_object getWidth]
+    set area [expr {round([$layer_object getArea] * $::dbu * $::dbu)}]
+    set horizontal [expr {[$layer_object getDirection] == "HORIZONTAL"}]
+    set across [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
+    set along [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
+    if {$across != $width} {
+      puts "ECO: minimum area of $name on $layer is no single line, not patched"
+      continue
+    }
+    set needed [expr {int(ceil(double($area) / $width))}]
+    set grow [expr {int(ceil(max(0, $needed - $along) / 2.0))}]
+    if {$horizontal} {
+      lassign [list [expr {$x1 - $grow}] $y1 [expr {$x2 + $grow}] $y2] px1 py1 px2 py2
+    } else {
+      lassign [list $x1 [expr {$y1 - $grow}] $x2 [expr {$y2 + $grow}]] px1 py1 px2 py2
+    }
+    set cx [expr {($x1 + $x2) / 2}]
+    set cy [expr {($y1 + $y2) / 2}]
+    set net [$::block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    set steps [concat [dict get $steps_by_net $name] [list [list path $layer ROUTED] [list point $cx $cy] \
+      [list rect [expr {$px1 - $cx}] [expr {$py1 - $cy}] [expr {$px2 - $cx}] [expr {$py2 - $cy}]]]]
+    copy_wire $net $steps
+    dict set steps_by_net $name $steps
+    incr patched
+    puts "ECO: patch on $layer of $name from ($px1, $py1) to ($px2, $py2) for its minimum area"
+  }
+  return $patched
 }
 
 # Write a wire from the steps that the route session read from its decoder
