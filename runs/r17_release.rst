@@ -151,8 +151,26 @@ Not done in r17
 
 * The corner-spacing markers (2 in the liberal build, 5 in A1) are not repaired.
 * The equivalence fault cases (``make liberal-equiv-fault``, ``make a1-equiv-fault``) did
-  not run on r17's builds; they ran on r13's builds (``a1_trial.rst``).
+  not run within r17; they ran afterwards on r17's build folders (below).
 * The respins were not built by the same make run as A0, and ``v1.0`` is not tagged.
 
 Both respin targets of the second make ended with ``make rc=2``, because
 ``signoff-liberal`` and ``signoff-a1`` end in SIGNOFF PASS and the runs gave OPEN.
+
+After r17
+---------
+
+Correction. The second round of the first make did not show that the markers stay.
+The ECO's rule check called ``drt::check_drc`` twice in one session, and the checker
+keeps the design that its first call read, so round 2 was judged on round 1's wires
+and repeated round 1's two markers to the digit. A trial with routing keep-outs at the
+markers (commit 26a0d9e's approach) repeated them in the same way in rounds 2 and 3,
+while its route session had put ``liberal_ctrl_word`` on a new path; a check of that
+trial's database in a fresh session found the M2 marker gone and the M3 one moved
+(``_18745_`` and ``liberal_wdata_n_0`` at 191.682, 105.773 um). What r17's round 2
+really left is not known. The rule check now runs in a session of its own
+(``eco/eco_check.tcl``), and later rounds route with keep-outs at the markers.
+
+The equivalence fault cases ran on r17's build folders (``scripts/respin_equiv.sh
+--fault`` with A0's netlist as the reference): both the liberal build's and A1's final
+netlists differ from A0's, and both cases passed (449 s and 523 s).

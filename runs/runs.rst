@@ -10,27 +10,29 @@ worst slack may lie on a loop path that meets the plain constraints. The DRC
 column counts the detailed router's violations. Area is standard cells without
 taps and macros.
 
-===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
-Run  Commit   Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
-===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
-r01  fc8d4f3  synthesis       n/a       n/a       n/a        n/a       n/a    6,183       r01_first_synthesis.rst
-r02  fc8d4f3  placement       -0.3      -0.3      not run    0         n/a    6,430       r02_first_placement.rst
-r03  e1788dd  placement       +8.3      0         not run    0         n/a    6,706       r03_tracker_loop.rst
-r04  fc8d4f3  global route    -36.2 *   -294 *    +4.3 SS    0         n/a    n/a         r04_first_clock_tree_and_route.rst
-r05  1eac39b  placement       +7.3      0         not run    0         n/a    6,723       r05_spare_clocks_and_scan_ports.rst
-r06  c66a1ee  clock tree      +1.4 *    0 *       +0.6 FF    n/a       n/a    n/a         r06_clock_tree.rst
-r07  19dd9ae  detailed route  -58.3 *   -397 *    -127.4 FF  0         8,388  n/a         r07_first_detailed_route.rst
-r08  c66a1ee  global route    -9.0 *    -18.7 *   -4.2 FF    0         n/a    n/a         r08_global_route_trial.rst
-r09  9607e40  global route    +0.1 *    0 *       -47.2 FF   0         n/a    6,762       r09_grid_and_density.rst
-r10  ad8e36b  detailed route  -67.9 *   -2,598 *  -66.2 FF   0         0      6,773       r10_first_clean_route.rst
-r11  a42c109  GDS, sign-off   -33.2     -215.6    -61.3 FF   0         0      7,381       r11_first_full_pass.rst
-r12  f7061cb  global route    +0.1 *    n/a       -1.8 SS    GRT-0116  n/a    n/a         r12_rails_ports_hold.rst
-r13  9223176  GDS, sign-off   -35.9     -221.8    -6.1 FF    0         0      7,673       r13_closure_candidate.rst
-r14  0d080a8  ECO, sign-off   +6.2      0         +1.0 FF    0         0      7,677       r14_eco_signoff.rst
-r15  2c5e9aa  slew clean-up   -35.4 *   n/a       +4.7 FF    0         0      n/a         r15_slew_cleanup.rst
-r16  708492e  ECO, sign-off   +5.8      0         +1.0 FF    0         0      7,677       r16_clean_signoff.rst
-r17  9442c06  A0, respins     +5.8      0         +1.0 FF    0         0      7,677       r17_release.rst
-===  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
+====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
+Run   Commit   Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
+r01   fc8d4f3  synthesis       n/a       n/a       n/a        n/a       n/a    6,183       r01_first_synthesis.rst
+r02   fc8d4f3  placement       -0.3      -0.3      not run    0         n/a    6,430       r02_first_placement.rst
+r03   e1788dd  placement       +8.3      0         not run    0         n/a    6,706       r03_tracker_loop.rst
+r04   fc8d4f3  global route    -36.2 *   -294 *    +4.3 SS    0         n/a    n/a         r04_first_clock_tree_and_route.rst
+r05   1eac39b  placement       +7.3      0         not run    0         n/a    6,723       r05_spare_clocks_and_scan_ports.rst
+r06   c66a1ee  clock tree      +1.4 *    0 *       +0.6 FF    n/a       n/a    n/a         r06_clock_tree.rst
+r07   19dd9ae  detailed route  -58.3 *   -397 *    -127.4 FF  0         8,388  n/a         r07_first_detailed_route.rst
+r08   c66a1ee  global route    -9.0 *    -18.7 *   -4.2 FF    0         n/a    n/a         r08_global_route_trial.rst
+r09   9607e40  global route    +0.1 *    0 *       -47.2 FF   0         n/a    6,762       r09_grid_and_density.rst
+r10   ad8e36b  detailed route  -67.9 *   -2,598 *  -66.2 FF   0         0      6,773       r10_first_clean_route.rst
+r11   a42c109  GDS, sign-off   -33.2     -215.6    -61.3 FF   0         0      7,381       r11_first_full_pass.rst
+r12   f7061cb  global route    +0.1 *    n/a       -1.8 SS    GRT-0116  n/a    n/a         r12_rails_ports_hold.rst
+r13   9223176  GDS, sign-off   -35.9     -221.8    -6.1 FF    0         0      7,673       r13_closure_candidate.rst
+r14   0d080a8  ECO, sign-off   +6.2      0         +1.0 FF    0         0      7,677       r14_eco_signoff.rst
+r15   2c5e9aa  slew clean-up   -35.4 *   n/a       +4.7 FF    0         0      n/a         r15_slew_cleanup.rst
+r16   708492e  ECO, sign-off   +5.8      0         +1.0 FF    0         0      7,677       r16_clean_signoff.rst
+r17   9442c06  A0, respins     +5.8      0         +1.0 FF    0         0      7,677       r17_release.rst
+r18   ba03a4d  respins         +5.8      0         +1.0 FF    0         0      7,677       r18_respin_spacing.rst
+r18b  8439b62  sign-off        +5.8      0         +1.0 FF    0         0      7,677       r18_respin_spacing.rst
+====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
 
 Two records sit beside the runs: ``ir_breakdown_r13.rst`` splits the static drop of
 r13's sign-off by layer, and ``a1_trial.rst`` records the respin scripts on r13's routed
