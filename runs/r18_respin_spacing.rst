@@ -39,6 +39,9 @@ Fix
   sign-off's routing check does not report) are no longer counted or dropped by rule.
 * Each further round routes from the route database again with a routing keep-out
   over each marker found so far, grown by 4 nm, in the route session's copy only.
+* ``eco/eco_check.tcl`` stops with an error on a window of three numbers and on a
+  missing database (both tried by hand). The ECO is written to stop on a report line
+  that it does not parse, which was not tried.
 * A lone line under the minimum area gets a patch to the layer's area. The second
   round put ``liberal_ctrl_word`` straight up from its kept V1 via, whose M2
   enclosure then stood alone (504 of 666 nm2); the route session had held it as a
@@ -82,6 +85,26 @@ r17's except list of 18 nets). ``routing`` and ``drc`` found no marker and faile
 because ``signoff/pending`` still listed the markers (commit 8439b62 removes the four
 rows).
 
+Run r18b
+--------
+
+Commit 8439b62 removed the four pending rows, and ``make signoff THREADS=12
+SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` ran on the same folder. Every content stamp was
+unchanged, so nothing was rebuilt. A0's sign-off and the own checks of all three
+builds finished. The three sign-off runs side by side ran out of memory (kernel log:
+``Out of memory: Killed process ... (python3) ... anon-rss:6488524kB``), which stopped
+both respin runs within their first eight minutes. Both then ran again by hand with
+the make's command line at ``-j 7``, side by side::
+
+    A0       SIGNOFF PASS autoharp_nat: 28 passed           own checks: 10 passed, 0 failed
+    liberal  SIGNOFF PASS autoharp_nat_liberal: 29 passed   own checks: 8 passed, 0 failed
+    A1       SIGNOFF PASS autoharp_nat_a1: 29 passed        own checks: 8 passed, 0 failed
+
+``routing`` passed 6 of 6 items on both respins, and ``drc`` 3 of 3 (116 of 580
+windows, as sign-off draws them). ``frozen`` passed with the except lists of 18 and 26
+nets. The recorded figures of the respins moved by rounding only (wire length
+573,608 and 573,697 um, one micron less each; A1's power 88.3046 mW).
+
 Not done in r18
 ---------------
 
@@ -89,4 +112,6 @@ Not done in r18
   the ECO's session. The first r18 make (commit 26a0d9e, check in its own session)
   was stopped in the liberal ECO's third round: its second round had left the minimum
   area marker above, which that version did not count because it names one net.
-* r18 is not a run from an empty build folder: A0's stages were r17's.
+* Neither r18 nor r18b is a run from an empty build folder: A0's stages were r17's,
+  and r18b's respin verdicts come from sign-off runs started by hand after the
+  make's own runs were stopped by the kernel. ``v1.0`` is not tagged.

@@ -24,11 +24,11 @@ autoharp_nat_a1,exceptions,13
 autoharp_nat_a1,hold_slack_ns,0.001023
 autoharp_nat_a1,max_delays_ns,0.833
 autoharp_nat_a1,period_ns,0.833
-autoharp_nat_a1,power_mw,88.3045
+autoharp_nat_a1,power_mw,88.3046
 autoharp_nat_a1,setup_slack_ns,0.005758
 autoharp_nat_a1,synth_cells,42472
 autoharp_nat_a1,timed_endpoints,40169
-autoharp_nat_a1,wire_length_um,573698
+autoharp_nat_a1,wire_length_um,573697
 autoharp_nat_liberal,bench_latency_cycles,13
 autoharp_nat_liberal,bench_mpps,600.2
 autoharp_nat_liberal,cell_area_um2,7677.24
@@ -43,4 +43,4 @@ autoharp_nat_liberal,power_mw,88.3039
 autoharp_nat_liberal,setup_slack_ns,0.005758
 autoharp_nat_liberal,synth_cells,42753
 autoharp_nat_liberal,timed_endpoints,40169
-autoharp_nat_liberal,wire_length_um,573609
+autoharp_nat_liberal,wire_length_um,573608

@@ -10,13 +10,14 @@ with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
 liberal build, A0 with the liberal window mode made with spare cells; and A1, the
 metal-only respin with the liberal window mode and the TIME_WAIT reopen.
 
-Sign-off of run r17 (`make signoff` from an empty build folder, see below):
+Sign-off of run r18b (commit 8439b62, on the build folder of runs r17 and r18; see
+below how each verdict was run):
 
 | Build | Sign-off verdict | Own checks |
 |---|---|---|
 | A0 | SIGNOFF PASS (28 passed): signed off | 10 of 10 passed |
-| liberal | SIGNOFF OPEN (27 passed; open: routing, drc), r17b: not signed off | 8 of 8 passed |
-| A1 | SIGNOFF OPEN (27 passed; open: routing, drc): not signed off | 8 of 8 passed |
+| liberal | SIGNOFF PASS (29 passed): signed off | 8 of 8 passed |
+| A1 | SIGNOFF PASS (29 passed): signed off | 8 of 8 passed |
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
@@ -26,19 +27,18 @@ between the macro rows and the power straps.
 
 ## Targets and results
 
-The figures come from run r17 (`runs/r17_release.rst`), in a clean clone with an empty
-build folder and 12 threads. `make signoff THREADS=12 SIGNOFF_JOBS=2
-SIGNOFF_ARGS=--record` at commit 9442c06 built A0 from synthesis through the ECO stage,
-GDS, hand-off views and spare map, and gave A0's whole `signoff run` and own checks.
-Its first liberal ECO was stopped (its spacing rounds could not end), and
-`make signoff-liberal signoff-a1` then ran in the same clone at commit 6d028fc, with
-every A0 stage's content stamp unchanged, to build and sign off both respins; the clone
-took the respins' except lists and pending rows (commits 52c0907 and e2b13c2, sign-off
-configuration only) before their sign-off runs. The liberal build's run failed `frozen`
-on its first except list, and r17b ran its whole `signoff run` again at e2b13c2 on the
-same build folder.
-A0's recorded figures equal r16's (commit 708492e, 8 threads). Records are in
-`runs/`.
+A0's figures come from run r17 (`runs/r17_release.rst`): `make signoff THREADS=12
+SIGNOFF_JOBS=2 SIGNOFF_ARGS=--record` at commit 9442c06 in a clean clone with an empty
+build folder built A0 from synthesis through the ECO stage, GDS, hand-off views and
+spare map, and signed it off. They equal r16's (commit 708492e, 8 threads). Run r18
+(`runs/r18_respin_spacing.rst`) rebuilt both respins at commit ba03a4d in the same
+clone and folder with the ECO route's rule check repaired, every A0 stage's content
+stamp unchanged. Run r18b then ran `make signoff THREADS=12 SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--record` at 8439b62 there. It rebuilt nothing and gave A0's verdict and
+the own checks of all three builds. Its three sign-off runs side by side ran out of
+memory and the kernel stopped both respin runs, so these ran again by hand with the
+make's command line at `-j 7`, two side by side, and gave the respins' verdicts. A0's
+sign-off in r18b read the same figures as in r17. Records are in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -64,7 +64,7 @@ A0's recorded figures equal r16's (commit 708492e, 8 threads). Records are in
 | Power | reported at the workload | 88.3 mW at TT | sign-off `power`, r17 | reported |
 | Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r17 | met |
 | Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r17 | met |
-| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change 14 spare gates and 1 spare flop, TIME_WAIT change 5 gates more; all 18 base layers through M1 equal A0's (XOR); both respins equivalent to their patched RTL; every check of both sign-offs passes except 2 (liberal) and 5 (A1) corner-to-corner spacing markers on M2 and M3 where an ECO wire meets a held A0 wire | sign-off and own checks, r17 | open |
+| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change 14 spare gates and 1 spare flop, TIME_WAIT change 5 gates more; all 18 base layers through M1 equal A0's (XOR); both respins equivalent to their patched RTL; every check of both sign-offs passes, routing and DRC among them, once the ECO route's rule check was repaired (r18) | sign-off and own checks, r18b | met |
 
 ## What is closed and what is open
 
@@ -79,8 +79,8 @@ views and constraints of A0, and sign-off of A0 from an empty build folder (r16,
 and r17 at 12 threads). The respin
 scripts of both changes, `make signoff` for all three builds, the hand-off views and
 spare maps of both respins, the base-layer XOR of both (no difference on any layer
-through M1, and its fault case), the equivalence of each respin to its patched RTL, and
-every sign-off check of both respins but routing and DRC.
+through M1, and its fault case), the equivalence of each respin to its patched RTL
+(and its fault case, run on r17's builds), and the whole sign-off of both respins (r18b).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -94,15 +94,14 @@ Open, each with its figure in `signoff/pending`:
   remain for the ECO to repair. The global route's estimate put the worst net at 182 ps
   where the extraction after detailed routing reads 338 ps, and that gap is not traced.
 - The static drop meets 2% but not the 1.8% aim.
-- Neither respin is signed off. Both give SIGNOFF OPEN: every check passes except
-  `routing` and `drc`, which fail only at corner-to-corner spacing markers (M2.S.6,
-  M3.S.6) where an ECO wire meets a held A0 wire, 2 in the liberal build and 5 in A1
-  (its own 3 and the liberal build's 2). The ECO route's router does not see them, and
-  routing both nets of each pair again as ordinary wires left them in place
-  (`runs/r17_release.rst`). The ECO scripts list them in
-  `reports/eco_spacing_remaining.rpt` and do not repair them. `v1.0` is not tagged,
-  because the release asks for SIGNOFF PASS or listed misses on every build from one
-  `make signoff`, and the respins' runs came from a second make on A0's build folder.
+- No `make signoff` has run in one piece from an empty build folder since the ECO
+  route's rule check was repaired. r18b's verdicts rest on A0's stages from r17's run
+  from an empty folder (commit 9442c06, every A0 stamp unchanged since) and on the
+  respins that r18 rebuilt in the same folder. r18b's make gave A0's verdict and the
+  own checks of all three builds; its three sign-off runs side by side ran out of
+  memory, and the kernel stopped both respin runs, which then ran again by hand with
+  the make's command line at `-j 7` each, two side by side. `v1.0` is not tagged for
+  that reason. A run from an empty folder takes about 5.5 hours at 12 threads.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
@@ -136,10 +135,12 @@ liberal build and A1 to GDS, spare map and hand-off views, and runs the whole `s
 and the own checks on each (`scripts/run_own_checks.sh`, and with `--fault` each check
 on its bad input). A failure in one build does not stop the others, and the last lines
 give each build's verdict. `SIGNOFF_JOBS=2` runs A0's sign-off beside the respin
-layouts. A0's chain took 3 h 14 min to its final views at 12 threads in r17, most of it
+layouts. Three sign-off runs side by side need more than the 47 GB of
+the build machine (r18b). A0's chain took 3 h 14 min to its final views at 12 threads in r17, most of it
 in the detailed route (1 h 10 min, peak 28.3 GB) and the ECO stage's (1 h 00 min, peak
-33.2 GB), so never run two detailed routes side by side on 48 GB; each respin's ECO
-script takes about half an hour, and each `signoff run` about 45 minutes. The ECO stage
+33.2 GB), so never run two detailed routes side by side on 48 GB. The liberal ECO
+script took 67 minutes in r18 (three route rounds) and the TIME_WAIT script 29 (two),
+and each `signoff run` takes about 45 minutes. The ECO stage
 (`make eco`) is part of the chain:
 it extracts the routed database in a session of its own (`flow/eco_extract.tcl`),
 moves stray clock pins, buffers early port registers (`flow/eco_clock.tcl`), repairs
@@ -174,7 +175,13 @@ runs failing on the A0 RTL. `scripts/run_bench.sh` runs the bench on any tree.
 `make liberal-layout` runs the liberal ECO script (`eco/liberal_mode.tcl`) on A0's final
 database and `make a1-layout` the TIME_WAIT script (`eco/time_wait_reopen.tcl`) on the
 liberal build's, each followed by its final views and GDS in `build/autoharp_nat_liberal`
-and `build/autoharp_nat_a1`. `make xor-base RESPIN=liberal` (or `a1`) XORs every layer
+and `build/autoharp_nat_a1`. Each script routes its touched nets with every other net
+held as fixed wiring (`eco/eco_route.tcl`), then runs the router's rule check in a
+session of its own (`eco/eco_check.tcl`) and counts the markers on routed nets that
+the same window of its input database does not have. A lone line under the minimum
+area gets a patch, and any other marker a routing keep-out for the next round, up to
+`ECO_SPACING_ROUNDS` (4) rounds. Markers that remain are written to
+`reports/eco_spacing_remaining.rpt` as not repaired, for sign-off to judge. `make xor-base RESPIN=liberal` (or `a1`) XORs every layer
 through M1 of the respin's GDS against A0's with KLayout, and `make xor-base-fault`
 shows it failing on a copy with one cell moved. `make liberal-equiv` and `make a1-equiv`
 prove each respin's final netlist equivalent to its patched RTL, and their `-fault`
