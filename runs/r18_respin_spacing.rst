@@ -105,6 +105,10 @@ windows, as sign-off draws them). ``frozen`` passed with the except lists of 18 
 nets. The recorded figures of the respins moved by rounding only (wire length
 573,608 and 573,697 um, one micron less each; A1's power 88.3046 mW).
 
+A second draw of DRC windows on A1 (``signoff run --only drc --seed 7``, another 116
+of the 580 windows) passed 3 of 3 items as well. The CI dry run (``.ci/run`` in a
+clean clone with an empty home folder) passed 5 of 5 at commit f877136.
+
 Not done in r18
 ---------------
 
