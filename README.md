@@ -82,10 +82,11 @@ spare maps of both respins, the base-layer XOR of both (no difference on any lay
 through M1, and its fault case), the equivalence of each respin to its patched RTL
 (and its fault case, run on r17's builds), and the whole sign-off of both respins (r18b).
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
 - The ECO stage's detailed route takes 1 h 00 min at 12 threads in r17 (1 h 23 min at
-  8 in r16), because its first passes cover the whole die. The held-wiring route of the respin scripts routed the same repair's touched
+  8 in r16), because its first passes cover the whole die (`signoff/pending`, row
+  `eco_routing`). The held-wiring route of the respin scripts routed the same repair's touched
   nets on r13's database in a trial, but is not used by the stage.
 - Slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS). The ECO's
   `repair_design` does not see that pin with its 10% margin on the routed database, so
