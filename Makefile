@@ -232,7 +232,7 @@ image-final: final
 # Continuous integration: every step runs, and the summary counts the failures
 ci:
 	@passed=0; failed=0; \
-	for step in check-function check-early check-floorplan check-floorplan-fault handoff-sdc-fault; do \
+	for step in check-function check-early check-floorplan check-floorplan-fault handoff-sdc-fault eco-check-cases; do \
 	  echo "ci: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
@@ -381,6 +381,14 @@ m1-nets-fault:
 	! python3 scripts/m1_changed_nets.py tests/cases/m1_changed_nets/base.def tests/cases/m1_changed_nets/bad.def
 	python3 scripts/m1_changed_nets.py tests/cases/m1_changed_nets/base.def tests/cases/m1_changed_nets/respin.def | grep -q 'except = \["a", "c"\]'
 	@echo "PASS m1-nets-fault: the lister refuses an undefined via and lists the changed nets of the cases"
+
+# Reading of the respin ECO's rule check: the procedure of eco/spare_eco.tcl on a
+# prepared report must return its markers and stop on a line it does not understand,
+# a missing report and a failed session; eco/eco_check.tcl must refuse a bad window
+# and a missing database. Runs no database.
+.PHONY: eco-check-cases
+eco-check-cases:
+	openroad -threads 1 -exit -no_init tests/eco_check/rule_check_cases.tcl
 
 # Hand-off views of the three builds
 $(eval $(call handoff_views,$(BUILD_DIR),a0))

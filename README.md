@@ -128,8 +128,9 @@ The test command, which CI runs, is:
 
 It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the flow through placement, `signoff run --early` on the placed
-database, the floorplan check with its fault case and the fault case of the
-hand-off constraint check, and prints a pass and fail count. The flow alone is
+database, the floorplan check with its fault case, the fault case of the
+hand-off constraint check and the cases of the respin ECO's rule-check reading
+(`make eco-check-cases`, below), and prints a pass and fail count. The flow alone is
 `make synth`, `make floorplan`, `make pdn` and `make place`. A stage is redone only when the content of its inputs changes.
 `make model` runs the Murphi models (outside CI). `make signoff` builds A0, the
 liberal build and A1 to GDS, spare map and hand-off views, and runs the whole `signoff`
@@ -182,7 +183,11 @@ session of its own (`eco/eco_check.tcl`) and counts the markers on routed nets t
 the same window of its input database does not have. A lone line under the minimum
 area gets a patch, and any other marker a routing keep-out for the next round, up to
 `ECO_SPACING_ROUNDS` (4) rounds. Markers that remain are written to
-`reports/eco_spacing_remaining.rpt` as not repaired, for sign-off to judge. `make xor-base RESPIN=liberal` (or `a1`) XORs every layer
+`reports/eco_spacing_remaining.rpt` as not repaired, for sign-off to judge.
+`make eco-check-cases` runs the ECO's reading of the check on prepared reports in
+`tests/cases/eco_check/`: it must return the markers of a good report and stop on a
+line it does not understand, a missing report or a failed check session, and
+`eco/eco_check.tcl` must refuse a bad window and a missing database. `make xor-base RESPIN=liberal` (or `a1`) XORs every layer
 through M1 of the respin's GDS against A0's with KLayout, and `make xor-base-fault`
 shows it failing on a copy with one cell moved. `make liberal-equiv` and `make a1-equiv`
 prove each respin's final netlist equivalent to its patched RTL, and their `-fault`
