@@ -32,6 +32,7 @@ r16   708492e  ECO, sign-off   +5.8      0         +1.0 FF    0         0      7
 r17   9442c06  A0, respins     +5.8      0         +1.0 FF    0         0      7,677       r17_release.rst
 r18   ba03a4d  respins         +5.8      0         +1.0 FF    0         0      7,677       r18_respin_spacing.rst
 r18b  8439b62  sign-off        +5.8      0         +1.0 FF    0         0      7,677       r18_respin_spacing.rst
+r19   afff93f  A0, respins     +5.8      0         +1.0 FF    0         0      7,677       r19_release.rst
 ====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
 
 Two records sit beside the runs: ``ir_breakdown_r13.rst`` splits the static drop of

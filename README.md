@@ -10,8 +10,9 @@ with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
 liberal build, A0 with the liberal window mode made with spare cells; and A1, the
 metal-only respin with the liberal window mode and the TIME_WAIT reopen.
 
-Sign-off of run r18b (commit 8439b62, on the build folder of runs r17 and r18; see
-below how each verdict was run):
+Release 1.0 (tag `v1.0`, commit afff93f). Every figure below comes from run r19, one
+`make signoff` at that commit from an empty build folder
+(`runs/r19_release.rst`). All three builds are signed off:
 
 | Build | Sign-off verdict | Own checks |
 |---|---|---|
@@ -21,50 +22,45 @@ below how each verdict was run):
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
-The picture shows A0's final block of run r17 (the same image as r16's) without its
+The picture shows A0's final block of run r19 (byte for byte r16's and r17's) without its
 filler cells: key-table pairs west of the spine, record pairs east of it, the corridor
 between the macro rows and the power straps.
 
 ## Targets and results
 
-A0's figures come from run r17 (`runs/r17_release.rst`): `make signoff THREADS=12
-SIGNOFF_JOBS=2 SIGNOFF_ARGS=--record` at commit 9442c06 in a clean clone with an empty
-build folder built A0 from synthesis through the ECO stage, GDS, hand-off views and
-spare map, and signed it off. They equal r16's (commit 708492e, 8 threads). Run r18
-(`runs/r18_respin_spacing.rst`) rebuilt both respins at commit ba03a4d in the same
-clone and folder with the ECO route's rule check repaired, every A0 stage's content
-stamp unchanged. Run r18b then ran `make signoff THREADS=12 SIGNOFF_JOBS=3
-SIGNOFF_ARGS=--record` at 8439b62 there. It rebuilt nothing and gave A0's verdict and
-the own checks of all three builds. Its three sign-off runs side by side ran out of
-memory and the kernel stopped both respin runs, so these ran again by hand with the
-make's command line at `-j 7`, two side by side, and gave the respins' verdicts. A0's
-sign-off in r18b read the same figures as in r17. Records are in `runs/`.
+Run r19 (`runs/r19_release.rst`) was `make signoff THREADS=12 SIGNOFF_JOBS=2
+SIGNOFF_ARGS=--record` at commit afff93f in a clean clone with an empty build folder.
+In one make of 2 h 22 min it built A0 from synthesis through the ECO stage to GDS,
+hand-off views and spare map, built both respins by their ECO scripts, and ran the
+whole sign-off and the own checks on all three builds. Its figures equal those of r16
+(commit 708492e) and r17 (commit 9442c06), and `runs/signoff.csv` came out byte for
+byte unchanged. Records of every run are in `runs/`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 833 ps, every corner, both modes | +5.8 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +204.5 ps at FF; scan_shift +26.4 / +211.8 / +308.3 ps | sign-off `slack`, r17 | met |
-| Hold | 8 ps uncertainty, both modes | +11.2 ps at SS, +11.0 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r17 | met |
-| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r17 | met |
-| Loop cost of the respin | kept within the margin | liberal change 62.9 ps (loop slack 125.3 ps on A0, 62.4 ps on the liberal build and on A1), TIME_WAIT change 0 ps | ECO scripts and `scripts/loop_margin.tcl`, r17 | within 120 ps |
+| Core clock, setup | 833 ps, every corner, both modes | +5.8 ps at SS (`rec_conn[8]_reg` to `u_tracker.t1_older[165]_reg`), +148.6 ps at TT, +204.5 ps at FF; scan_shift +26.4 / +211.8 / +308.3 ps | sign-off `slack`, r19 | met |
+| Hold | 8 ps uncertainty, both modes | +11.2 ps at SS, +11.0 ps at TT, +1.0 ps at FF (`delay_data[1280]_reg` to `store_data[645]_reg/SI`), the same in scan_shift | sign-off `slack`, r19 | met |
+| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[6]_reg` | `scripts/loop_margin.tcl`, r19 | met |
+| Loop cost of the respin | kept within the margin | liberal change 62.9 ps (loop slack 125.3 ps on A0, 62.4 ps on the liberal build and on A1), TIME_WAIT change 0 ps | ECO scripts and `scripts/loop_margin.tcl`, r19 | within 120 ps |
 | Throughput | at least 600 Mpps | 600.2 Mpps | bench `workload` | met on RTL |
 | Latency | constant, at most 16 cycles | 13 cycles for every packet | bench, `scripts/latency_check.sh` | met on RTL |
-| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r17 | met |
-| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan (r16, r17), 56.0% final (r14) | floorplan check, sign-off | met |
-| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 572,875 um of wire | sign-off `routing`, r17 | met |
-| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r17 | met |
-| LVS | every pin on its net | passes | sign-off `lvs`, r17 | met |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV); two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r17 | met, 1.8% aim not reached |
-| Slew | Liberty limits (320 ps) | no pin over; worst 318.1 ps at SS (`delay_data[671]_reg/D`) | sign-off `electrical`, r17 | met |
-| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r17 | met |
-| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | passes (16 of 16 items); r14 read 58.4 ps and 38.2 ps on the same tree and clock edits | sign-off `clocks`, r17 | met |
-| ECO stage | tens of cells, routed in minutes | 42 added, 34 resized, 211 nets; 0 violations after 1 h 00 min of detailed routing at 12 threads (r16: 1 h 23 min at 8) | `flow/eco.tcl`, r17 | size met, time not |
-| SLVT share | at most 28% of cells | 0.16% | `scripts/slvt_share.tcl`, r17 | met |
-| Placed cells | about 50,000 | 45,746 placed, 52,796 final | sign-off, r17 | on target |
-| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%; cluster spare flops on ungated leaves (counts of r14, whose placement r16 repeated byte for byte) | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r16 | met |
-| Power | reported at the workload | 88.3 mW at TT | sign-off `power`, r17 | reported |
-| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r17 | met |
-| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r17 | met |
-| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change 14 spare gates and 1 spare flop, TIME_WAIT change 5 gates more; all 18 base layers through M1 equal A0's (XOR); both respins equivalent to their patched RTL; every check of both sign-offs passes, routing and DRC among them, once the ECO route's rule check was repaired (r18) | sign-off and own checks, r18b | met |
+| Outline | 1.5:1, long side west to east, held at the RTL-freeze outline | die 289.926 x 194.670 um (56,440 um2), core 285.606 x 190.350 um (54,365 um2) | sign-off `goals`, r19 | met |
+| Starting utilization | 53% of cells and macros over the core | 53.0% at the floorplan, 56.0% final (r14) | floorplan check, r19 | met |
+| Routing | no violation, signals on M2 to M7 | 0 router violations, no open or short, 572,875 um of wire | sign-off `routing`, r19 | met |
+| DRC | no marker | no marker beyond a stock block's | sign-off `drc`, r19 | met |
+| LVS | every pin on its net | passes | sign-off `lvs`, r19 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 1.86% on VDD (13.0 mV), 1.94% on VSS (13.6 mV); two thirds of it in 4.1 um of M2 rail (`runs/ir_breakdown_r13.rst`) | sign-off `ir`, r19 | met, 1.8% aim not reached |
+| Slew | Liberty limits (320 ps) | no pin over; worst 318.1 ps at SS (`delay_data[671]_reg/D`) | sign-off `electrical`, r19 | met |
+| Port buffers | a buffer at every port | every port buffered | sign-off `electrical`, r19 | met |
+| Clocks | 60 ps clock-pin slew at TT, port registers within 41.7 ps of the mean | 58.4 ps at `u_ctrl.prescale_q[11]_reg/CLK`; port registers within 38.4 ps at SS (16 of 16 items pass) | sign-off `clocks`, `scripts/clock_report.tcl`, r19 | met |
+| ECO stage | tens of cells, routed in minutes | 42 added, 34 resized, 211 nets; 0 violations after 17 min 43 s of detailed routing at 12 threads (CPU 2 h 42 min; 1 h 00 min in r17 on the earlier machine), with first passes over the whole die | `flow/eco.tcl`, r19 | size met, time open |
+| SLVT share | at most 28% of cells | 0.16% | `scripts/slvt_share.tcl`, r19 | met |
+| Placed cells | about 50,000 | 45,746 placed, 52,796 final | sign-off, r19 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square | 1,131 spares (87 flops), 2.47%; cluster spare flops on ungated leaves | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r19 | met |
+| Power | reported at the workload | 88.3 mW at TT | sign-off `power`, r19 | reported |
+| Coverage | 90% of RTL lines and branches | passes | sign-off `coverage`, r19 | met |
+| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r19 | met |
+| A1 metal-only respin | both changes signed off, base layers unchanged | liberal change 14 spare gates and 1 spare flop, TIME_WAIT change 5 gates more; all 18 base layers through M1 equal A0's (XOR); both respins equivalent to their patched RTL; every check of both sign-offs passes, routing and DRC among them | sign-off and own checks, r19 | met |
 
 ## What is closed and what is open
 
@@ -75,18 +71,17 @@ spare cells, scan stitching and its order by clock leaf with the shift simulatio
 placement with every port buffered, the clock tree, global and detailed routing to zero
 violations, the ECO stage on the routed database (setup, hold, slew, clock port skew and
 clock slew), GDS, LVS, DRC, the static IR drop, the tracker loop margin, the hand-off
-views and constraints of A0, and sign-off of A0 from an empty build folder (r16, r16b,
-and r17 at 12 threads). The respin
-scripts of both changes, `make signoff` for all three builds, the hand-off views and
+views and constraints of A0, the respin scripts of both changes, the hand-off views and
 spare maps of both respins, the base-layer XOR of both (no difference on any layer
 through M1, and its fault case), the equivalence of each respin to its patched RTL
-(and its fault case, run on r17's builds), and the whole sign-off of both respins (r18b).
+(and its fault case, run on r17's builds), and the release: one `make signoff` from an
+empty build folder that signs off all three builds (r19, tag `v1.0`).
 
 Open:
 
-- The ECO stage's detailed route takes 1 h 00 min at 12 threads in r17 (1 h 23 min at
-  8 in r16), because its first passes cover the whole die (`signoff/pending`, row
-  `eco_routing`). The held-wiring route of the respin scripts routed the same repair's touched
+- The ECO stage's detailed route took 17 min 43 s at 12 threads in r19 (CPU 2 h 42
+  min; 1 h 00 min in r17 on the earlier machine), because its first passes cover the
+  whole die (`signoff/pending`, row `eco_routing`). The held-wiring route of the respin scripts routed the same repair's touched
   nets on r13's database in a trial, but is not used by the stage.
 - Slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS). The ECO's
   `repair_design` does not see that pin with its 10% margin on the routed database, so
@@ -95,14 +90,8 @@ Open:
   remain for the ECO to repair. The global route's estimate put the worst net at 182 ps
   where the extraction after detailed routing reads 338 ps, and that gap is not traced.
 - The static drop meets 2% but not the 1.8% aim.
-- No `make signoff` has run in one piece from an empty build folder since the ECO
-  route's rule check was repaired. r18b's verdicts rest on A0's stages from r17's run
-  from an empty folder (commit 9442c06, every A0 stamp unchanged since) and on the
-  respins that r18 rebuilt in the same folder. r18b's make gave A0's verdict and the
-  own checks of all three builds; its three sign-off runs side by side ran out of
-  memory, and the kernel stopped both respin runs, which then ran again by hand with
-  the make's command line at `-j 7` each, two side by side. `v1.0` is not tagged for
-  that reason. A run from an empty folder takes about 5.5 hours at 12 threads.
+- DRC reads a sample of 116 of its 580 windows in each sign-off run. r18 drew a
+  second sample on A1, and no other draw has run.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
@@ -138,11 +127,13 @@ and the own checks on each (`scripts/run_own_checks.sh`, and with `--fault` each
 on its bad input). A failure in one build does not stop the others, and the last lines
 give each build's verdict. `SIGNOFF_JOBS=2` runs A0's sign-off beside the respin
 layouts. Three sign-off runs side by side need more than the 47 GB of
-the build machine (r18b). A0's chain took 3 h 14 min to its final views at 12 threads in r17, most of it
-in the detailed route (1 h 10 min, peak 28.3 GB) and the ECO stage's (1 h 00 min, peak
-33.2 GB), so never run two detailed routes side by side on 48 GB. The liberal ECO
-script took 67 minutes in r18 (three route rounds) and the TIME_WAIT script 29 (two),
-and each `signoff run` takes about 45 minutes. The ECO stage
+the build machine (r18b). The whole `make signoff THREADS=12 SIGNOFF_JOBS=2` took
+2 h 22 min in r19. A0 reached its final views in 1 h 8 min, most of it in the
+detailed route (20 min, peak 28.8 GB) and the ECO stage's (18 min, peak 32.4 GB), so
+never run two detailed routes side by side on 48 GB. The liberal ECO script took 27
+minutes (three route rounds) and the TIME_WAIT script 8 (two), and each `signoff run`
+took 11 to 14 minutes. On the earlier build machine the same steps took two to three times as
+long (r17, r18). The ECO stage
 (`make eco`) is part of the chain:
 it extracts the routed database in a session of its own (`flow/eco_extract.tcl`),
 moves stray clock pins, buffers early port registers (`flow/eco_clock.tcl`), repairs
