@@ -334,8 +334,8 @@ $(1)/7_final.odb: $(1)/stamps/final
 $(1)/7_final.gds: $(1)/7_final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $(1)/7_final.def $$@ > $(1)/logs/7_gds.log 2>&1 || (tail -20 $(1)/logs/7_gds.log; rm -f $$@; false)
 
-$(1)/reports/spare_cells.csv: $(1)/7_final.odb flow/spare_map.tcl
-	BUILD_DIR=$(1) SPARE_MAP_DB=$(1)/7_final.odb SPARE_MAP_USED=1 openroad -exit -no_init flow/spare_map.tcl
+$(1)/reports/spare_cells.csv: $(1)/7_final.odb $(A0_DB) flow/spare_map.tcl
+	BUILD_DIR=$(1) SPARE_MAP_DB=$(1)/7_final.odb SPARE_MAP_BASE=$(A0_DB) SPARE_MAP_USED=1 openroad -exit -no_init flow/spare_map.tcl
 
 $(1)/stamps/sources: FORCE
 	@$(STAMP) $$@ $(2) $(ECO_SOURCES) scripts/apply_eco.sh

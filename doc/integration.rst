@@ -237,14 +237,15 @@ A1           ``make spare-map-respin RESPIN=a1``              ``build/autoharp_n
 liberal      ``make spare-map-respin RESPIN=liberal``         ``build/autoharp_nat_liberal/reports/spare_cells.csv``
 ===========  ===============================================  ==============================================
 
-The map of a respin adds the state of each spare (``spare``, ``used`` or ``tie``) and,
-for a used one, the nets that its pins now reach. A spare flop on a scan chain reads
-``used`` in every build, since its QN drives the next scan input; only the ``use``
-column (``D on ...``) tells a flop that an ECO took. The liberal build uses 14 spare
+The map of a respin adds the state of each spare (``spare``, ``used`` or ``tie``) and
+the nets that its signal pins reach, scan and clock pins aside. A spare is ``used``
+where these connections differ from A0's. Some spare flops of A0 already drive a hold
+buffer on their scan link, and they stay ``spare``. The liberal build uses 14 spare
 gates and one spare flop of A0's 1,131 spares, near the control register decode and in
 three squares around it; A1 uses those and 5 gates of the tracker cluster, 19 gates and
-one flop in all (run r17). A later metal-only change can use any spare that the map of
-the revision it starts from lists as ``spare``.
+one flop in all (runs r17 and r19). The maps of r19's builds, written again with the
+comparison to A0, mark 15 and 20 cells as ``used``. A later metal-only change can use
+any spare that the map of the revision it starts from lists as ``spare``.
 
 Revisions
 ---------

@@ -10,6 +10,16 @@ odb::read_db $db $database
 set block [[$db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 
+# Read the base revision
+# A respin's spare counts as used only where its connections differ from the base's,
+# because some spare flops of the base already drive a hold buffer on their scan link.
+set base_block NULL
+if {$mark_used && [info exists ::env(SPARE_MAP_BASE)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(SPARE_MAP_BASE)
+  set base_block [[$base_db getChip] getBlock]
+}
+
 # Find whether a net is driven by a tie cell
 proc tied {net} {
   if {$net == "NULL"} {
@@ -76,7 +86,15 @@ foreach inst [$block getInsts] {
         set notes {}
       } else {
         set notes [spare_use $inst]
-        set state [expr {[llength $notes] ? "used" : "spare"}]
+        set base_notes {}
+        if {$base_block != "NULL"} {
+          set base_inst [$base_block findInst [$inst getName]]
+          if {$base_inst == "NULL"} {
+            utl::error FLW 98 "spare [$inst getName] is missing from the base revision"
+          }
+          set base_notes [spare_use $base_inst]
+        }
+        set state [expr {$notes != $base_notes ? "used" : "spare"}]
       }
       if {$state == "used"} {
         regexp {^spare_([a-z]+)} [$inst getName] -> group

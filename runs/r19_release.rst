@@ -95,10 +95,15 @@ lists), ``equiv`` proved each respin's final netlist equivalent to its patched R
 and ``routing`` and ``drc`` passed (drc reads 116 of its 580 windows, as sign-off
 draws them). Both respins read A0's timing within a picosecond.
 
-The spare maps mark 53 (liberal) and 58 (A1) cells as ``used``. Of these, 38 are
-spare flops whose QN drives a buffer in A0 already (on A0's final database, 37 spare
-flop outputs drive an HB4xp67 hold buffer of a scan link and two a BUFx3 or BUFx4f);
-only the ``use`` column names what an ECO took.
+The spare maps of this run mark 53 (liberal) and 58 (A1) cells as ``used``. Of these,
+38 are spare flops whose QN drives a buffer in A0 already (on A0's final database, 37
+spare flop outputs drive an HB4xp67 hold buffer of a scan link and two a BUFx3 or
+BUFx4f), so the map did not tell the spares that the changes took. After the run,
+``flow/spare_map.tcl`` compares each spare's connections with A0's and marks it
+``used`` only where they differ. Run by hand on this run's databases, it marks 15
+cells (liberal: 14 gates and the flop) and 20 (A1: 19 gates and the flop), exactly the
+cells that the ECO scripts report. With a base database that lacks the spares (A0's
+``3_pdn.odb``) it stops with FLW-0098 and writes no map.
 
 Not done or open
 ----------------
