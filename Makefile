@@ -209,6 +209,11 @@ spare-map: final
 	SPARE_MAP_DB=$(BUILD_DIR)/7_final.odb openroad -exit -no_init flow/spare_map.tcl
 
 # Respin builds on the A0 database: RESPIN=a1 (both changes) or liberal
+# The folders are set here, ahead of the first target that names them.
+A0_DIR ?= $(BUILD_DIR)
+A0_DB ?= $(A0_DIR)/7_final.odb
+LIBERAL_DIR ?= build/$(DESIGN)_liberal
+A1_DIR ?= build/$(DESIGN)_a1
 RESPIN ?= a1
 RESPIN_DIR = $(if $(filter liberal,$(RESPIN)),$(LIBERAL_DIR),$(A1_DIR))
 
@@ -289,14 +294,10 @@ a1-bench-fault: a1-rtl
 
 # A1 respin layouts
 # The liberal window script runs on A0's final database and the TIME_WAIT script on the
-# liberal build's, and each build then gets its final views as A0 does. A0_DIR holds the
-# signed-off database, GDS and netlist. It is the A0 build folder by default, so that
-# make builds A0 first. A copy of A0 given as A0_DIR is no target of the main flow, and
-# no respin target rebuilds it.
-A0_DIR ?= $(BUILD_DIR)
-A0_DB ?= $(A0_DIR)/7_final.odb
-LIBERAL_DIR ?= build/$(DESIGN)_liberal
-A1_DIR ?= build/$(DESIGN)_a1
+# liberal build's, and each build then gets its final views as A0 does. A0_DIR (set
+# above) holds the signed-off database, GDS and netlist. It is the A0 build folder by
+# default, so that make builds A0 first. A copy of A0 given as A0_DIR is no target of
+# the main flow, and no respin target rebuilds it.
 ECO_SOURCES := $(sort $(shell find rtl model tb doc sim tests -type f)) design.json
 ECO_DEPENDS := eco/spare_eco.tcl eco/eco_route.tcl eco/eco_check.tcl eco/eco_slack.tcl $(COMMON) $(SDC_FILE)
 
