@@ -105,12 +105,44 @@ cells (liberal: 14 gates and the flop) and 20 (A1: 19 gates and the flop), exact
 cells that the ECO scripts report. With a base database that lacks the spares (A0's
 ``3_pdn.odb``) it stops with FLW-0098 and writes no map.
 
+After the run
+-------------
+
+These ran on r19's build folder with the configurations of commit afff93f, after the
+make had ended.
+
+``signoff run --release`` (the release bars, under which nothing may be open) on each
+build::
+
+    A0       SIGNOFF PASS autoharp_nat: 29 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults
+    liberal  SIGNOFF PASS autoharp_nat_liberal: 30 passed; not applicable: antenna,
+             rebuilt, levels, faults
+    A1       SIGNOFF PASS autoharp_nat_a1: 30 passed; not applicable: antenna,
+             rebuilt, levels, faults
+
+``record`` joins the passed checks here, holding each build's figures to
+``runs/signoff.csv``.
+
+Three more DRC draws on each build (``signoff run --only drc --seed N``, seeds 11, 12
+and 13, 116 windows each) passed 3 of 3 items, nine runs in all. The seeds draw the
+same windows on every build. Counted by the centre of each window's Active shapes,
+the four draws of a build (the make's and these three) cover about 227 of the 580
+windows. On A1 they cover the spare sites of the liberal change near the control
+register decode (166, 107 um) and in three squares, but no draw covers the TIME_WAIT
+change's cells beside the tracker (145, 82 um). As a probe there, the platform's
+KLayout deck ran on a 35 x 25 um clip, (130, 70) to (165, 95) um, of A0's and of A1's
+GDS. Every rule counted the same number of markers in both (the clip's cut edges give
+markers in both). The probe compares counts only, not positions, and is not a
+committed check.
+
 Not done or open
 ----------------
 
 * The ECO stage's detailed route still starts with passes over the whole die. It took
   17 min 43 s here against 1 h 00 min in r17, with the same work (``signoff/pending``,
   row ``eco_routing``).
-* DRC reads a sample of 116 windows of 580 on each build. No other draw was run in r19.
+* DRC reads a sample of 116 windows of 580 on each build a run. Four draws a build
+  cover about 227 windows (see above).
 * The CI dry run (``.ci/run`` at 3 threads in a clean clone with an empty home folder)
   passed 6 of 6 steps at afff93f.

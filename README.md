@@ -20,6 +20,9 @@ Release 1.0 (tag `v1.0`, commit afff93f). Every figure below comes from run r19,
 | liberal | SIGNOFF PASS (29 passed): signed off | 8 of 8 passed |
 | A1 | SIGNOFF PASS (29 passed): signed off | 8 of 8 passed |
 
+`signoff run --release` on the same builds passed too (A0 29 passed, liberal and A1
+30 each, the recorded figures among them).
+
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
 The picture shows A0's final block of run r19 (byte for byte r16's and r17's) without its
@@ -34,7 +37,10 @@ In one make of 2 h 22 min it built A0 from synthesis through the ECO stage to GD
 hand-off views and spare map, built both respins by their ECO scripts, and ran the
 whole sign-off and the own checks on all three builds. Its figures equal those of r16
 (commit 708492e) and r17 (commit 9442c06), and `runs/signoff.csv` came out byte for
-byte unchanged. Records of every run are in `runs/`.
+byte unchanged. Records of every run are in `runs/`. After `v1.0`, the respin spare
+map marks a spare as used only where its connections differ from A0's, and
+`make spare-map-respin` and `make xor-base` work when called alone. No input of a
+layout stage or of a sign-off configuration has changed since afff93f.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -90,8 +96,10 @@ Open:
   remain for the ECO to repair. The global route's estimate put the worst net at 182 ps
   where the extraction after detailed routing reads 338 ps, and that gap is not traced.
 - The static drop meets 2% but not the 1.8% aim.
-- DRC reads a sample of 116 of its 580 windows in each sign-off run. r18 drew a
-  second sample on A1, and no other draw has run.
+- DRC reads a sample of 116 of its 580 windows in each sign-off run. Four draws on
+  each of r19's builds passed and cover about 227 windows, but not the TIME_WAIT
+  change's cells beside the tracker, where only a probe on a clip of the GDS ran
+  (`runs/r19_release.rst`).
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
