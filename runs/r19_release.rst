@@ -129,12 +129,14 @@ and 13, 116 windows each) passed 3 of 3 items, nine runs in all. The seeds draw 
 same windows on every build. Counted by the centre of each window's Active shapes,
 the four draws of a build (the make's and these three) cover about 227 of the 580
 windows. On A1 they cover the spare sites of the liberal change near the control
-register decode (166, 107 um) and in three squares, but no draw covers the TIME_WAIT
+register decode (166, 107 um) and in three squares, but none covers the TIME_WAIT
 change's cells beside the tracker (145, 82 um). As a probe there, the platform's
 KLayout deck ran on a 35 x 25 um clip, (130, 70) to (165, 95) um, of A0's and of A1's
 GDS. Every rule counted the same number of markers in both (the clip's cut edges give
 markers in both). The probe compares counts only, not positions, and is not a
-committed check.
+committed check. Three more draws on A1 (seeds 14, 15 and 16) passed 3 of 3 items
+each, and the windows of seed 16 hold all five spare gates of the TIME_WAIT change.
+The seven draws on A1 cover about 264 of the 580 windows by the same count.
 
 Not done or open
 ----------------
@@ -143,6 +145,6 @@ Not done or open
   17 min 43 s here against 1 h 00 min in r17, with the same work (``signoff/pending``,
   row ``eco_routing``).
 * DRC reads a sample of 116 windows of 580 on each build a run. Four draws a build
-  cover about 227 windows (see above).
-* The CI dry run (``.ci/run`` at 3 threads in a clean clone with an empty home folder)
-  passed 6 of 6 steps at afff93f.
+  cover about 227 windows, seven on A1 about 264 (see above).
+* The CI dry run (``.ci/run`` in a clean clone with an empty home folder) passed 6 of 6
+  steps at afff93f (at 3 threads) and at d64db42 (as committed, 8 threads).

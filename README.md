@@ -97,9 +97,9 @@ Open:
   where the extraction after detailed routing reads 338 ps, and that gap is not traced.
 - The static drop meets 2% but not the 1.8% aim.
 - DRC reads a sample of 116 of its 580 windows in each sign-off run. Four draws on
-  each of r19's builds passed and cover about 227 windows, but not the TIME_WAIT
-  change's cells beside the tracker, where only a probe on a clip of the GDS ran
-  (`runs/r19_release.rst`).
+  each of r19's builds passed and cover about 227 windows, and seven on A1 about 264,
+  the sites of both changes among them (`runs/r19_release.rst`). No run has checked
+  every window.
 
 RTL freeze: the RTL is frozen at commit b03a196, the RTL of run r11. From here on an
 RTL change needs a reason from a report, a review or a failing test. None was made.
