@@ -28,8 +28,14 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_1_grt.odb
+route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
+final: $(BUILD_DIR)/7_final.odb
+gds: $(BUILD_DIR)/7_final.gds
 
-# Synthesis
+# Synthesis of A0
 $(STAMP_DIR)/synth: FORCE
 	@$(STAMP) $@ $(RTL) flow/synth.tcl flow/config.tcl -- NUM_WAYS=$(NUM_WAYS) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -37,86 +43,84 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	@mkdir -p $(LOG_DIR)
 	yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
 
-# Floorplan
-$(STAMP_DIR)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/floorplan.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-
-$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/2_floorplan.log flow/floorplan.tcl
-
-# Power grid
-$(STAMP_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/pdn.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-
-$(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/3_pdn.log flow/pdn.tcl
-
-# Placement
 # Spare cells and scan stitching run between global placement and legalization
 POST_GLOBAL_PLACE_TCL ?= flow/spares.tcl flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL
 
-$(STAMP_DIR)/place: $(BUILD_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)"
+# Layout stages of one build, from its netlist to GDS
+# $(1) is the build folder and $(2) its layout settings, NAME=VALUE words that the flow
+# scripts read from the environment (flow/config.tcl, flow_setting). A0 has none, so
+# every script takes its own defaults, which are A0's. Each stage's stamp holds the
+# settings, so that a changed setting redoes the stage and those after it. $(3) lists
+# files that must exist before the floorplan starts.
+define layout_build
+$(1)/stamps/floorplan: $(1)/1_synth.v FORCE | $(3)
+	@$(STAMP) $$@ $$< $(COMMON) flow/floorplan.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
 
-$(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/4_place.log flow/place.tcl
+$(1)/2_floorplan.odb: $(1)/stamps/floorplan
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/2_floorplan.log flow/floorplan.tcl
 
-cts: $(BUILD_DIR)/5_cts.odb
-route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/6_eco.odb
-final: $(BUILD_DIR)/7_final.odb
-gds: $(BUILD_DIR)/7_final.gds
+$(1)/stamps/pdn: $(1)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/pdn.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+
+$(1)/3_pdn.odb: $(1)/stamps/pdn
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/3_pdn.log flow/pdn.tcl
+
+$(1)/stamps/place: $(1)/3_pdn.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)" $(2)
+
+$(1)/4_place.odb: $(1)/stamps/place
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/4_place.log flow/place.tcl
 
 # Clock tree
-$(STAMP_DIR)/cts: $(BUILD_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/cts.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+$(1)/stamps/cts: $(1)/4_place.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/cts.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
 
-$(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/5_cts.log flow/cts.tcl
+$(1)/5_cts.odb: $(1)/stamps/cts
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/5_cts.log flow/cts.tcl
 
 # Global routing and its repair
-grt: $(BUILD_DIR)/6_1_grt.odb
+$(1)/stamps/grt: $(1)/5_cts.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/global_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
 
-$(STAMP_DIR)/grt: $(BUILD_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/global_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-
-$(BUILD_DIR)/6_1_grt.odb: $(STAMP_DIR)/grt
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/6_1_grt.log flow/global_route.tcl
+$(1)/6_1_grt.odb: $(1)/stamps/grt
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/6_1_grt.log flow/global_route.tcl
 
 # Detailed routing and fill
-$(STAMP_DIR)/route: $(BUILD_DIR)/6_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/route.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+$(1)/stamps/route: $(1)/6_1_grt.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/route.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
 
-$(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/6_route.log flow/route.tcl
+$(1)/6_route.odb: $(1)/stamps/route
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/6_route.log flow/route.tcl
 
 # Timing and electrical ECO on the routed database
-$(STAMP_DIR)/eco: $(BUILD_DIR)/6_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+$(1)/stamps/eco: $(1)/6_route.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl eco/eco_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
 
-$(BUILD_DIR)/6_eco.odb: $(STAMP_DIR)/eco
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/6_eco_extract.log flow/eco_extract.tcl > /dev/null
-	ECO_CONSOLE=$(LOG_DIR)/6_eco.console $(OPENROAD) -log $(LOG_DIR)/6_eco.log flow/eco.tcl > $(LOG_DIR)/6_eco.console 2>&1 || (tail -40 $(LOG_DIR)/6_eco.console; false)
+$(1)/6_eco.odb: $(1)/stamps/eco
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/6_eco_extract.log flow/eco_extract.tcl > /dev/null
+	BUILD_DIR=$(1) $(2) ECO_CONSOLE=$(1)/logs/6_eco.console $(OPENROAD) -log $(1)/logs/6_eco.log flow/eco.tcl > $(1)/logs/6_eco.console 2>&1 || (tail -40 $(1)/logs/6_eco.console; false)
 
 # Final database, netlist and parasitics
-$(STAMP_DIR)/final: $(BUILD_DIR)/6_eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+$(1)/stamps/final: $(1)/6_eco.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
 
-$(BUILD_DIR)/7_final.odb: $(STAMP_DIR)/final
-	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/7_final.log flow/finish.tcl
+$(1)/7_final.odb: $(1)/stamps/final
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/7_final.log flow/finish.tcl
 
 # GDS
-$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb scripts/stream_gds.py
-	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/7_final.def $@ > $(LOG_DIR)/7_gds.log 2>&1 || (tail -20 $(LOG_DIR)/7_gds.log; rm -f $@; false)
+$(1)/7_final.gds: $(1)/7_final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(1)/7_final.def $$@ > $(1)/logs/7_gds.log 2>&1 || (tail -20 $(1)/logs/7_gds.log; rm -f $$@; false)
+endef
+$(eval $(call layout_build,$(BUILD_DIR),))
 
 # Hand-off views of each build
 # A build folder holds the final database, parasitics and GDS, from the stages above for
@@ -163,19 +167,26 @@ handoff-timing: handoff-a0
 handoff-timing-fault: handoff-a0
 	scripts/handoff_timing.sh --fault
 
-# Whole sign-off of A0, the liberal build and A1
+# Whole sign-off of A0, the liberal build, A1 and the compact derivative
 # Each build gets the command and the own checks, and a failure in one build does not
 # stop the others. SIGNOFF_ARGS takes --record after a change that moves the recorded
 # figures. SIGNOFF_JOBS=2 lets A0's sign-off run beside the respin layouts, at twice
-# THREADS in all.
+# THREADS in all. A detailed route peaks near 29 GB and the ECO stage's near 32 GB, so
+# the derivative's layout starts only once the released builds have left their routing
+# stages (COMPACT_AFTER); its synthesis may run earlier. The machine's memory use is
+# sampled for the whole run, and its peak is printed at the end.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 1
-SIGNOFF_BUILDS := a0 liberal a1
+SIGNOFF_BUILDS := a0 liberal a1 compact
+RELEASED_ROUTES = $(BUILD_DIR)/6_eco.odb $(LIBERAL_DIR)/6_eco.odb $(A1_DIR)/6_eco.odb
+COMPACT_AFTER ?=
 
 signoff:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_BUILDS)); \
+	@scripts/memory_watch.sh build/signoff_memory.csv & watcher=$$!; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) COMPACT_AFTER="$(RELEASED_ROUTES)" $(addprefix signoff-,$(SIGNOFF_BUILDS)); \
 	status=$$?; \
-	for build in $(BUILD_DIR) $(LIBERAL_DIR) $(A1_DIR); do \
+	kill $$watcher; wait $$watcher; \
+	for build in $(BUILD_DIR) $(LIBERAL_DIR) $(A1_DIR) $(COMPACT_DIR); do \
 	  echo "$$build: $$(tail -n 1 $$build/signoff.log 2>/dev/null || echo no sign-off log), $$(tail -n 1 $$build/checks/own_checks.log 2>/dev/null || echo no own-check log)"; \
 	done; \
 	exit $$status
@@ -321,10 +332,7 @@ $(A1_DIR)/6_eco.odb: $(A1_DIR)/stamps/eco
 	@mkdir -p $(@D)/logs
 	ECO_INPUT=$(LIBERAL_DIR)/6_eco.odb ECO_OUTPUT=$@ $(OPENROAD) -log $(@D)/logs/6_eco.log eco/time_wait_reopen.tcl
 
-# Final views, GDS, spare map, patched sources and their netlist of one respin build
-# Synthesis runs in the patched copy, which reaches the flow scripts through a link.
-# The sign-off command reads every path of a design description from the project's
-# root, so the copy gets a design.json whose sources and bench lie in the copy.
+# Final views, GDS and spare map of one respin build
 define respin_build
 $(1)/stamps/final: $(1)/6_eco.odb FORCE
 	@$(STAMP) $$@ $$< flow/finish.tcl $(COMMON) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -337,7 +345,13 @@ $(1)/7_final.gds: $(1)/7_final.odb scripts/stream_gds.py
 
 $(1)/reports/spare_cells.csv: $(1)/7_final.odb $(A0_DB) flow/spare_map.tcl
 	BUILD_DIR=$(1) SPARE_MAP_DB=$(1)/7_final.odb SPARE_MAP_BASE=$(A0_DB) SPARE_MAP_USED=1 openroad -exit -no_init flow/spare_map.tcl
+endef
 
+# Patched sources of a build and their netlist
+# Synthesis runs in the patched copy, which reaches the flow scripts through a link.
+# The sign-off command reads every path of a design description from the project's
+# root, so the copy gets a design.json whose sources and bench lie in the copy.
+define patched_sources
 $(1)/stamps/sources: FORCE
 	@$(STAMP) $$@ $(2) $(ECO_SOURCES) scripts/apply_eco.sh
 
@@ -353,8 +367,10 @@ $(1)/1_synth.v: $(1)/stamps/synth
 	ln -sfn $(CURDIR)/flow $(1)/src/flow
 	cd $(1)/src && BUILD_DIR=$(abspath $(1)) yosys -q -l $(abspath $(1))/logs/1_synth.log -c flow/synth.tcl
 endef
-$(eval $(call respin_build,$(LIBERAL_DIR),$(LIBERAL_PATCHES)))
-$(eval $(call respin_build,$(A1_DIR),$(A1_PATCHES)))
+$(eval $(call respin_build,$(LIBERAL_DIR)))
+$(eval $(call respin_build,$(A1_DIR)))
+$(eval $(call patched_sources,$(LIBERAL_DIR),$(LIBERAL_PATCHES)))
+$(eval $(call patched_sources,$(A1_DIR),$(A1_PATCHES)))
 
 # Register equivalence of each respin netlist with its patched RTL, and its fault case
 # The fault case compares the respin with A0's netlist, which must differ.
@@ -428,3 +444,65 @@ ir-breakdown:
 
 ir-breakdown-fault:
 	$(PYTHON_EXE) scripts/ir_breakdown.py --fault $(SIGNOFF_DIR)
+
+# Compact derivative
+# The A0 RTL with the liberal-mode patch, synthesized as a new netlist (the liberal mode
+# is ordinary logic here) and laid out by A0's stages in an outline 15% smaller: A0's
+# height, a core of 4,483 sites (242.082 um) and A0's band split (specification, section
+# "Compact derivative"). Its settings are passed to every layout stage; A0 has none.
+COMPACT_DIR ?= build/$(DESIGN)_compact
+COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27
+
+.PHONY: compact-rtl compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final compact-gds handoff-compact signoff-compact check-floorplan-compact check-floorplan-compact-fault spare-map-compact
+
+$(eval $(call patched_sources,$(COMPACT_DIR),$(LIBERAL_PATCHES)))
+$(eval $(call layout_build,$(COMPACT_DIR),$(COMPACT_SETTINGS),$(COMPACT_AFTER)))
+$(eval $(call handoff_views,$(COMPACT_DIR),compact))
+
+compact-rtl: $(COMPACT_DIR)/src/.eco_patches
+compact-synth: $(COMPACT_DIR)/1_synth.v
+compact-floorplan: $(COMPACT_DIR)/2_floorplan.odb
+compact-place: $(COMPACT_DIR)/4_place.odb
+compact-cts: $(COMPACT_DIR)/5_cts.odb
+compact-grt: $(COMPACT_DIR)/6_1_grt.odb
+compact-route: $(COMPACT_DIR)/6_route.odb
+compact-eco: $(COMPACT_DIR)/6_eco.odb
+compact-final: $(COMPACT_DIR)/7_final.odb
+compact-gds: $(COMPACT_DIR)/7_final.gds
+
+# Spare map, sign-off and own checks of the derivative
+# It is a layout build of its own, so it gets A0's list of own checks, on its patched
+# sources and with its outline settings.
+spare-map-compact: $(COMPACT_DIR)/reports/spare_cells.csv
+
+$(COMPACT_DIR)/reports/spare_cells.csv: $(COMPACT_DIR)/7_final.odb flow/spare_map.tcl
+	BUILD_DIR=$(COMPACT_DIR) SPARE_MAP_DB=$(COMPACT_DIR)/7_final.odb openroad -exit -no_init flow/spare_map.tcl
+
+signoff-compact: $(COMPACT_DIR)/7_final.gds $(COMPACT_DIR)/reports/spare_cells.csv handoff-compact
+	-signoff run signoff/$(DESIGN)_compact.toml -D build=$(COMPACT_DIR) -j $(THREADS) $(SIGNOFF_ARGS) | tee $(COMPACT_DIR)/signoff.log
+	@mkdir -p $(COMPACT_DIR)/checks
+	BUILD_DIR=$(COMPACT_DIR) CHECKS_DIR=$(COMPACT_DIR)/checks $(COMPACT_SETTINGS) \
+	  RTL_DIR=$(COMPACT_DIR)/src/rtl XPROP_TB=$(COMPACT_DIR)/src/tests/xprop/xprop_reset_tb.sv \
+	  scripts/run_own_checks.sh | tee $(COMPACT_DIR)/checks/own_checks.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -q "^SIGNOFF PASS" $(COMPACT_DIR)/signoff.log
+
+# Floorplan check of the derivative on its own targets, and its fault cases
+# The fault run adds the derivative's databases checked on A0's targets, which must fail
+# on the utilization and the aspect.
+check-floorplan-compact: compact-place
+	BUILD_DIR=$(COMPACT_DIR) $(COMPACT_SETTINGS) scripts/check_floorplan.sh
+
+check-floorplan-compact-fault: compact-place
+	BUILD_DIR=$(COMPACT_DIR) $(COMPACT_SETTINGS) scripts/check_floorplan.sh --fault
+
+# Static drop estimate of a database before detailed routing
+# Each instance takes the mean power of its master in a sign-off run (IR_POWER, A0's by
+# default), so the estimate compares grids and placements; sign-off's analysis reads the
+# instances' own power.
+IR_DB ?= $(COMPACT_DIR)/6_1_grt.odb
+IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_OUT ?= $(dir $(IR_DB))reports/ir_estimate
+
+.PHONY: ir-estimate
+ir-estimate:
+	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) openroad -no_splash -no_init -threads 1 -exit scripts/ir_estimate.tcl

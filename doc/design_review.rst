@@ -242,3 +242,67 @@ more against the requirements and the plan, with the r11 figures.
      - The M2 global-route adjustment is derived from the blockage that the grid
        makes.
      - global-route congestion report of the first run with the new grid
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative was reviewed against the requirements, A0's
+floorplan and the figures of release run r19. Where the covering run has not been
+made yet, the last column names its make target and says what it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - The floorplan check held every build to 53 +- 1% utilization and an aspect
+       of 1.5 +- 0.02. The derivative starts at about 62.5% and 1.27:1, so it would
+       fail the check by design.
+     - high
+     - The derivative's outline figures are that build's own settings of the check.
+       A0 keeps 53% and 1.5:1.
+     - floorplan check on A0 (``make check-floorplan``) and on the derivative
+       (``make check-floorplan-compact``), and its fault case on the derivative
+       (``make check-floorplan-compact-fault``), which must fail on a wrong outline
+   * - R19
+     - Firmware needs the liberal window mode on the next stepping. Built from A0's
+       netlist, the derivative would ignore a write of the liberal bit and drop
+       every out-of-window packet.
+     - high
+     - The derivative is synthesized from the A0 RTL with the liberal-mode patch.
+       The TIME_WAIT change stays out, and the spare clusters and the 120 ps loop
+       reserve are kept for it.
+     - bench runs of liberal mode on the patched copy; the whole sign-off of the
+       derivative (``make signoff-compact``), with a tracker loop margin of at least
+       120 ps
+   * - R20
+     - Once the derivative is part of ``make signoff``, ``make -j 2`` would start its
+       layout beside A0's. A detailed route peaks near 29 GB and the ECO stage's near
+       32 GB on the 47 GB machine, and a route killed for memory stops A0 and both
+       respins.
+     - high
+     - The derivative's layout waits until the released builds have left their
+       routing stages.
+     - the release run of ``make signoff`` from an empty build folder, which records
+       the machine's peak memory
+   * - R21
+     - 15% less than 56,439.9 um\ :sup:`2` is 47,973.9 um\ :sup:`2`, but the planned
+       die width of 246.56 um gives 47,998 um\ :sup:`2`, and its core of 242.24 um is
+       not a whole number of sites.
+     - medium
+     - The core is 242.082 um (4,483 sites) and the die 246.402 x 194.670 um, or
+       47,967 um\ :sup:`2`. The goal is at most 47,973 um\ :sup:`2`.
+     - sign-off goal ``die_area_um2`` of the derivative
+   * - R22
+     - The derivative draws A0's power from a smaller area, and wider rails would
+       block M2 tracks.
+     - low
+     - M5 straps or M2-to-M5 via stacks are added in the channels and the spine. The
+       drop is budgeted by layer and checked on the placed database.
+     - drop breakdown by layer of the derivative on its placed database before
+       routing and at sign-off (``make ir-breakdown``)

@@ -6,21 +6,25 @@ between the parser on its west side and the deparser on its east side, with the 
 fabric to the north. The DPU places two copies, one per 400GbE port. The copies share
 no state, so they can share clocks and resets.
 
-The block comes in three builds with the same outline, pins, supply grid and timing
-constraints. They differ only in their metal above M1 and in two behaviours at the
-registers, as described in Revisions below.
+The block comes in three released builds with the same outline, pins, supply grid
+and timing constraints. They differ only in their metal above M1 and in two behaviours
+at the registers, as described in Revisions below. The compact derivative is a fourth
+build for the DPU's next stepping, a new mask set in a smaller outline, described in
+Compact derivative below.
 
-=======  ==============================  =========================================================
+=======  ==============================  ===============================================================
 Build    Folder                          Contents
-=======  ==============================  =========================================================
+=======  ==============================  ===============================================================
 A0       ``build/autoharp_nat``          the first tape-out
 liberal  ``build/autoharp_nat_liberal``  A0 with the liberal window mode, made with spare cells
 A1       ``build/autoharp_nat_a1``       A0 with the liberal window mode and the TIME_WAIT reopen
-=======  ==============================  =========================================================
+compact  ``build/autoharp_nat_compact``  A0 with the liberal window mode in logic, 15% less die area
+=======  ==============================  ===============================================================
 
 The liberal build ships in place of A1 if the TIME_WAIT change is not released. The
 ports, the header link and the register map are given in the Autoharp-NAT interface.
-These notes cover what you need to place the block and connect it.
+These notes cover what you need to place the block and connect it. Unless a section
+says otherwise, they describe A0 and its two respins.
 
 Outline
 -------
@@ -33,8 +37,8 @@ margin          2.16 um on every side     room for the pins and their access
 die             289.926 x 194.670 um      core + 2 x 2.16 um, 56,440 um\ :sup:`2`
 ==============  ========================  ==========================================
 
-The core was sized when the RTL froze and is fixed in the floorplan script, so every
-build has this outline. The long side runs west to east. Place the block unrotated,
+The core was sized when the RTL froze and is fixed in the floorplan script, so A0,
+the liberal build and A1 have this outline. The long side runs west to east. Place the block unrotated,
 so that its west edge faces the parser. The block routes its signals on M2 to M7 and
 uses M8 and M9 for its own grid, so route nothing over it. The LEF view carries the routing
 obstructions.
@@ -235,6 +239,7 @@ Build        Command                                          Map
 A0           ``make spare-map``                               ``build/autoharp_nat/reports/spare_cells.csv``
 A1           ``make spare-map-respin RESPIN=a1``              ``build/autoharp_nat_a1/reports/spare_cells.csv``
 liberal      ``make spare-map-respin RESPIN=liberal``         ``build/autoharp_nat_liberal/reports/spare_cells.csv``
+compact      ``make spare-map-compact``                       ``build/autoharp_nat_compact/reports/spare_cells.csv``
 ===========  ===============================================  ==============================================
 
 The map of a respin adds the state of each spare (``spare``, ``used`` or ``tie``) and
@@ -277,9 +282,10 @@ change it (sections TCP tracking and Registers).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every build to the ``handoff`` folder of its
-build folder (``build/autoharp_nat/handoff/`` for A0). ``make handoff-a0``,
-``make handoff-liberal`` and ``make handoff-a1`` write one build's views. A respin's
+``make handoff`` writes the views of the three released builds to the ``handoff``
+folder of each build folder (``build/autoharp_nat/handoff/`` for A0). ``make
+handoff-a0``, ``make handoff-liberal`` and ``make handoff-a1`` write one build's views,
+and ``make handoff-compact`` those of the compact derivative. A respin's
 views need its final database, which make builds from A0's with the ECO scripts.
 
 ================================  ==========================================================
@@ -309,10 +315,107 @@ outputs, between the committed constraints on the final layout, the hand-off
 constraints on the same layout and the hand-off constraints in plain OpenSTA on the
 hand-off netlist and SPEF alone.
 
-``make signoff`` builds the three builds and their views from an empty build folder
-and signs each off. The README gives each build's sign-off verdict, the run and
+``make signoff`` builds the three released builds and the compact derivative with
+their views from an empty build folder and signs each off. The README gives each build's sign-off verdict, the run and
 commit that made it, and what is still open; treat the views of a build that is not
 signed off as preliminary.
+
+Compact derivative
+------------------
+
+``autoharp_nat_compact`` is the block for the DPU's next stepping. It is the A0 RTL
+with the liberal window mode, synthesized and laid out as a new mask set in an
+outline with 15% less die area than A0's. At the registers it behaves as the liberal
+build in Revisions above, so CTRL bit 2 is LIBERAL and an originator's SYN in
+TIME_WAIT is dropped. The TIME_WAIT reopen can follow as a metal-only change, because
+the spare clusters beside the tracker and the control register decode are kept and
+the tracker loop keeps its reserve.
+
+The clocks, resets, modes, port names and port budgets are A0's, and the block is
+signed off at A0's corners against A0's limits. Clocks, Resets, Port timing and Modes
+and scan above therefore hold for the derivative. Its cells, placement and scan
+chains are its own, so the chain lengths and the spare cells are those of its own
+reports (``reports/scan_chains.csv`` and ``reports/spare_cells.csv`` in its build
+folder). The chains keep A0's number, clocks and ports.
+
+Outline
+~~~~~~~
+
+==============  ========================  ==============================================
+Item            Size                      Derivation
+==============  ========================  ==============================================
+core            242.082 x 190.350 um      4,483 sites of 0.054 um at A0's height
+margin          2.16 um on every side     as A0
+die             246.402 x 194.670 um      core + 2 x 2.16 um, 47,967 um\ :sup:`2`
+==============  ========================  ==============================================
+
+The LEF view gives the die as its size (246.402 by 194.670 um). The height is A0's
+and the block is 43.524 um narrower. As with A0, the long side runs west to east,
+the block is placed unrotated with its west edge facing the parser, and nothing is
+routed over it.
+
+Pins
+~~~~
+
+The west and east edges are unchanged. Every header pin, ``core_ready`` among them,
+lies at the position given in Pins above, so the parser and deparser connect as they
+do to A0.
+
+The north edge keeps A0's 117 pins, their layer (M5), their groups and their order,
+but the bands beneath the groups are narrower, so the groups are packed more
+closely. The floorplan script spreads each group evenly over the segment below.
+
+=====  ==================================================  =====================  =============
+Group  Ports, in order from west to east                   Segment                Spacing
+=====  ==================================================  =====================  =============
+scan   ``scan_en``, ``scan_mode``, ``scan_in[8:0]``,       west band,             about 0.78 um
+       ``scan_out[8:0]``                                   x 3.16 to 18.76 um     (A0 1.78 um)
+core   ``rst_core_n``, ``clk_core``                        spine,                 3 um, as A0
+                                                           x 117.64 to 123.64 um
+AHB    ``ahb_*`` in A0's order, ``rst_fabric_n``,          east band,             about 0.20 um
+       ``clk_fabric``                                      x 224.52 to 243.24 um  (A0 0.44 um)
+=====  ==================================================  =====================  =============
+
+The spine lies 20.03 um further west than in A0, so ``clk_core`` and ``rst_core_n``
+move west by the same amount. The LEF view gives the exact pin positions and shapes.
+
+Power
+~~~~~
+
+The supply pins are vertical M9 straps of A0's width, pitch and offset, 11 of each
+net over the whole core height, where A0 has 13. They stand at the positions of A0's
+eleven westernmost straps of each net.
+
+=======  =====  ========  ========  ==================================================
+Net      Layer  Width     Pitch     Straps (x of the west edge)
+=======  =====  ========  ========  ==================================================
+``VSS``  M9     1.6 um    21.6 um   6.76 um, then every 21.6 um to 222.76 um
+``VDD``  M9     1.6 um    21.6 um   10.36 um, then every 21.6 um to 226.36 um
+=======  =====  ========  ========  ==================================================
+
+Join your grid to every strap. The static drop limit of 2% on each rail and the
+estimate of 4 mW in each SRAM are A0's, and the block takes the whole 2% for itself.
+The derivative draws A0's power from a smaller area, so its grid has added M5 straps
+or M2-to-M5 via stacks in the macro channels and the spine. Nothing changes for you
+at the M9 pins.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-compact`` writes the derivative's views to
+``build/autoharp_nat_compact/handoff/``. The files have A0's names and are of the
+same kinds: the GDS, the LEF, a Liberty view for each of SS, TT and FF (each written in a session
+of its own), the SPEF of each corner, the netlist and one stand-alone SDC for each
+mode. The cell in every view is named ``autoharp_nat`` as in A0, so a chip uses either
+A0's views or the derivative's, not both. ``make handoff-compact`` ends with the same
+check of the hand-off constraints as A0's, and the timing comparison of the hand-off
+constraints is one of the derivative's own checks.
+
+The SRAM model is typical only, so the figures that rest on it are estimates, as in
+Known limitations below. These are the SRAM arcs of the SS and FF views, which are
+derated from the typical view, and the SRAM power in the drop analysis. The
+derivative's measured figures and its sign-off verdict are given with its run, and
+until it is signed off its views are preliminary.
 
 Known limitations
 -----------------

@@ -708,6 +708,120 @@ they are rebuilt from ``u_ctrl.req_sync``, ``u_ctrl.req_seen_low_q``, ``bus_ack`
 net and 6 when it is cut at the commit select and the D input of
 ``track_verdict[1]``.
 
+Compact derivative
+------------------
+
+The compact derivative, ``autoharp_nat_compact``, recovers area for the DPU's next
+stepping. It is a new mask set and not a respin. Its netlist is synthesized from the
+A0 RTL with the liberal-mode patch applied, so the liberal window mode is ordinary
+logic and uses no spare cells. ``make compact-rtl`` writes the patched copy of the
+sources, as ``make liberal-rtl`` does for the liberal build, and the ``make
+compact-*`` targets lay it out in ``build/autoharp_nat_compact``.
+
+The TIME_WAIT change stays out until the customer's security review has closed. The
+derivative therefore keeps the spare clusters beside the tracker and beside the
+control register decode, and the tracker loop keeps its 120 ps reserve at SS, so that
+the TIME_WAIT change can follow as a metal-only change made by the same script.
+
+Clocks, modes, port names, port budgets and corners are A0's, and so is every limit.
+The sign-off configuration is ``signoff/autoharp_nat_compact.toml``. Its limits add
+one goal to A0's, a die area of at most 47,973 um\ :sup:`2`. The bench is the
+released one with the liberal-mode runs of its patch.
+
+Outline
+~~~~~~~
+
+The die must be 15% smaller than A0's 56,439.9 um\ :sup:`2`, which gives at most
+47,973.9 um\ :sup:`2`. A0's height is kept, so that the west and east edges keep A0's
+header pin positions and the parser and deparser connect unchanged. The width then
+follows from the height, the margin of 2.16 um on every side and whole sites of
+0.054 um. The width planned first, a die of 246.56 um, gives 47,998 um\ :sup:`2`, and
+its core of 242.24 um is not a whole number of sites. The core is therefore 4,483
+sites wide.
+
+=================  ======================  ======================  ======================================
+Item               Derivative              A0                      Derivation
+=================  ======================  ======================  ======================================
+core               242.082 x 190.350 um    285.606 x 190.350 um    4,483 sites of 0.054 um, A0's height
+die                246.402 x 194.670 um    289.926 x 194.670 um    core + 2 x 2.16 um
+die area           47,967 um\ :sup:`2`     56,440 um\ :sup:`2`     15.0% less than A0
+utilization        about 62.5%             53%                     cells and macros over the core
+aspect             1.27:1                  1.5:1                   long side west to east
+macro rows         2 x 84 um               2 x 84 um               flush with the north and south edges
+corridor           22.35 um                22.35 um                core height - 168
+macro span         203.76 um               203.76 um               4 x 47.44 + 14
+bands together     38.322 um               81.846 um               core width - 203.76
+west band          17.604 um               37.64 um                40/87 of the bands, in whole sites
+east band          20.718 um               44.21 um                the rest of the bands
+=================  ======================  ======================  ======================================
+
+The A0 band widths are those that the floorplan printed in run r19. Because the
+height, the macros, the pairs and the spine are kept, all of the width lost comes out
+of the two bands, which shrink together from 81.8 um to 38.3 um in A0's split of
+40:47. The west band holds ingress and hashing and the east band the tracker, rewrite,
+egress and control, as in A0.
+
+The floorplan script takes the core width (``FLOORPLAN_CORE_WIDTH``) and the band
+split (``FLOORPLAN_BAND_SPLIT``, written WEST:EAST) as settings whose defaults are
+A0's values, and it derives the macro positions, bands, corridor and pin segments by
+query. It stops when the core width is not a whole number of sites. The floorplan
+check holds each build to its own utilization and aspect, about 62.5% and 1.27:1 for
+the derivative, while A0 keeps 53% and 1.5:1.
+
+Placement along the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bands are now too narrow for the logic that A0 placed in them. What no longer
+fits moves into the corridor and the spine, next to the units it talks to:
+
+* the hash units toward the key-table pairs,
+* the rewrite unit and the output registers along the east edge,
+* the tracker loop beside record columns 2 and 3.
+
+Channels narrower than 14 um stay fully blocked, because rows there get no taps.
+
+Pins
+~~~~
+
+The header pins on the west and east edges are at A0's positions. They are spread
+over the core height, which is unchanged. The north edge keeps A0's groups and their
+order: the scan ports over the west band, ``clk_core`` and ``rst_core_n`` above the
+spine, then the AHB ports, ``rst_fabric_n`` and ``clk_fabric`` over the east band.
+Because both bands are narrower, the scan and AHB groups are packed more tightly than
+in A0, and the core clock pair moves west with the spine. The north edge is the only
+place where the pins differ from A0's.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps A0's layers, widths and pitches. The narrower die holds 11 M9 straps
+of each net, and these remain the block's supply pins. The die is 15% smaller and the
+placeable area outside the macros 26% smaller, while the power is the same. A0 leaves
+only 0.4 mV of its 14 mV on VSS (1.94% of 2% in run r19).
+
+The static drop breakdown of run r13 puts two thirds of A0's drop in the M2 rail stub
+between a macro halo and the first M5 strap in a channel. The derivative therefore
+strengthens the channels and the spine at M5, with added straps or M2-to-M5 via
+stacks. Wider rails are not used, because they would block M2 tracks. The added
+straps are described in the derivative's run record. The drop is budgeted by layer
+with 4 mW for each SRAM, and it is checked on the placed database before routing and
+again at sign-off.
+
+Clock entry
+~~~~~~~~~~~
+
+``clk_core`` enters from the north edge above the spine and runs down the spine to
+the root buffer where the spine meets the corridor, as in A0. The spine keeps its
+width of 14 um, so the trunk and the root keep their room.
+
+Build order
+~~~~~~~~~~~
+
+A detailed route peaks near 29 GB and the ECO stage's near 32 GB on the 47 GB build
+machine, so two of them must never run side by side. ``make signoff`` therefore
+starts the derivative's layout only once the released builds (A0, liberal and A1)
+have left their routing stages. Its synthesis may run earlier.
+
 Protocol models
 ---------------
 

@@ -1,5 +1,16 @@
 # Autoharp-NAT flow settings
 
+# Build settings
+# A build other than A0 passes its outline and flow choices in the environment as
+# NAME=VALUE words (LAYOUT_SETTINGS of the Makefile). Every setting defaults to A0's
+# value, so that A0 is built as it was released.
+proc flow_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 # Design
 set design_top autoharp_nat
 set build_dir $::env(BUILD_DIR)

@@ -34,23 +34,34 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-set utilization 0.53
+set utilization [flow_setting FLOORPLAN_UTILIZATION 0.53]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # Keep the outline of RTL freeze
 # The core was sized from the netlist's cell area at 53% utilization when the RTL froze.
-# It is now fixed, so that a later netlist change cannot move the outline.
-set core_width 285.606
+# It is now fixed, so that a later netlist change cannot move the outline. A derivative
+# keeps the height, so that the west and east edges keep their pin positions, and sets
+# its width in whole sites (FLOORPLAN_CORE_WIDTH).
+set core_width [flow_setting FLOORPLAN_CORE_WIDTH 285.606]
 set core_height 190.350
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  utl::error FLW 6 "core width $core_width um is not a whole number of $site_width um sites"
+}
 
 # Lay out the bands and pairs
 # The width left beside the pairs and the spine is shared 40 to 47 between the west band
-# (ingress, hash) and the east band (tracker, rewrite, egress, control).
+# (ingress, hash) and the east band (tracker, rewrite, egress, control), or in the shares
+# of FLOORPLAN_BAND_SPLIT, written WEST:EAST.
 set channel 14.0
 set pair_width [expr {2 * $macro_width + $channel}]
 set spine $channel
 set bands [expr {$core_width - 4 * $pair_width - $spine}]
-set west_band [expr {round($bands * 40.0 / 87.0 / $site_width) * $site_width}]
+set band_split [split [flow_setting FLOORPLAN_BAND_SPLIT 40:47] :]
+if {[llength $band_split] != 2 || ![string is double -strict [lindex $band_split 0]] || ![string is double -strict [lindex $band_split 1]]} {
+  utl::error FLW 7 "band split '[join $band_split :]' is not WEST:EAST"
+}
+lassign $band_split west_share east_share
+set west_band [expr {round($bands * double($west_share) / ($west_share + $east_share) / $site_width) * $site_width}]
 set east_band [expr {$bands - $west_band}]
 set corridor [expr {$core_height - 2 * $macro_height}]
 if {$corridor < $channel || $west_band < $channel} {

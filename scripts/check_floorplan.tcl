@@ -7,16 +7,6 @@ set place_db [expr {[info exists ::env(PLACE_DB)] ? $::env(PLACE_DB) : "$build_d
 set place_report [expr {[info exists ::env(PLACE_REPORT)] ? $::env(PLACE_REPORT) : "$build_dir/reports/4_place.rpt"}]
 set num_ways [expr {[info exists ::env(NUM_WAYS)] ? $::env(NUM_WAYS) : 4}]
 
-# Targets
-set target_utilization 53.0
-set utilization_tolerance 1.0
-set target_aspect 1.5
-set aspect_tolerance 0.02
-set channel 14.0
-set flush_tolerance 0.27
-set top_signal_layer 7
-set supply_layer M9
-
 set failures 0
 proc result {name pass detail} {
   puts [format "%s %-18s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $detail]
@@ -33,6 +23,36 @@ proc finish {} {
   puts "Floorplan check passed"
   exit 0
 }
+
+# Take a target from the build's floorplan settings
+# An empty setting counts as unset, as in the flow scripts, so that A0 keeps its own targets.
+proc target {name default low high} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return [list $default "A0's, $name unset"]
+  }
+  set value $::env($name)
+  if {![string is double -strict $value] || $value <= $low || $value > $high} {
+    result settings 0 "$name=$value is not a number above $low and up to $high"
+    finish
+  }
+  return [list $value "$name=$value"]
+}
+
+# Targets
+# FLOORPLAN_UTILIZATION is a fraction, as the floorplan script takes it.
+lassign [target FLOORPLAN_UTILIZATION 0.53 0.0 1.0] utilization_setting utilization_source
+lassign [target FLOORPLAN_ASPECT 1.5 0.0 100.0] target_aspect aspect_source
+set target_utilization [expr {100.0 * $utilization_setting}]
+set utilization_tolerance 1.0
+set aspect_tolerance 0.02
+puts [format "Targets: utilization %g%% +- %g (%s), aspect %g +- %g (%s)" \
+  $target_utilization $utilization_tolerance $utilization_source $target_aspect $aspect_tolerance $aspect_source]
+
+# Layout rules
+set channel 14.0
+set flush_tolerance 0.27
+set top_signal_layer 7
+set supply_layer M9
 
 proc load_block {path} {
   set db [odb::dbDatabase_create]
@@ -73,7 +93,7 @@ foreach inst [$floorplan getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% of %.1f um2 (cells %.1f, macros %.1f), target %.0f +- %.0f" \
+  [format "%.2f%% of %.1f um2 (cells %.1f, macros %.1f), target %g +- %g" \
     $utilization $core_area $cell_area $macro_area $target_utilization $utilization_tolerance]
 
 # Check the aspect ratio
@@ -84,8 +104,8 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 result aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-  [format "core %.3f x %.3f um, west to east over south to north %.3f" \
-    [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
+  [format "core %.3f x %.3f um, west to east over south to north %.3f, target %g +- %g" \
+    [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect $target_aspect $aspect_tolerance]
 
 # Find the macros by name
 set macros {}

@@ -5,6 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 CHECKS_DIR=${CHECKS_DIR:-build/checks}
 work=$CHECKS_DIR/latency
+# A patched copy of the sources is checked with RTL_DIR set to its RTL
+rtl=${RTL_DIR:-rtl}
 latency=13
 minimum=400
 mkdir -p "$work"
@@ -93,9 +95,10 @@ for tool in iverilog vvp; do
   command -v $tool >/dev/null 2>&1 || fail "tools $tool not found"
 done
 [ -f tests/latency/latency_tb.sv ] || fail "testbench tests/latency/latency_tb.sv not found"
+[ -d "$rtl" ] || fail "rtl folder $rtl not found"
 
 if [ "${1:-}" != "--fault" ]; then
-  simulate rtl "$work/latency.log"
+  simulate "$rtl" "$work/latency.log"
   complete "$work/latency.log" || fail "latency $reason"
   failed=$(failed_items "$work/latency.log")
   echo "latency: $sent sent, $accepted accepted, $measured measured: $(latency_counts "$work/latency.log")"
@@ -108,13 +111,13 @@ fi
 [ -f tests/cases/latency_extra_stage.sed ] || fail "fault tests/cases/latency_extra_stage.sed not found"
 echo "Writing the fault case to $work/fault_rtl"
 rm -rf "$work/fault_rtl"
-cp -r rtl "$work/fault_rtl" || fail "fault the RTL could not be copied"
-sed -f tests/cases/latency_extra_stage.sed rtl/nat_egress.sv >"$work/fault_rtl/nat_egress.sv" \
+cp -r "$rtl" "$work/fault_rtl" || fail "fault the RTL could not be copied"
+sed -f tests/cases/latency_extra_stage.sed "$rtl/nat_egress.sv" >"$work/fault_rtl/nat_egress.sv" \
   || fail "fault tests/cases/latency_extra_stage.sed did not apply"
-if cmp -s rtl/nat_egress.sv "$work/fault_rtl/nat_egress.sv"; then
+if cmp -s "$rtl/nat_egress.sv" "$work/fault_rtl/nat_egress.sv"; then
   fail "fault the sed case left nat_egress.sv unchanged"
 fi
-diff rtl/nat_egress.sv "$work/fault_rtl/nat_egress.sv"
+diff "$rtl/nat_egress.sv" "$work/fault_rtl/nat_egress.sv"
 
 # Run the check on the copy, which must fail on the latency alone
 simulate "$work/fault_rtl" "$work/latency_fault.log"

@@ -10,9 +10,9 @@ with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
 liberal build, A0 with the liberal window mode made with spare cells; and A1, the
 metal-only respin with the liberal window mode and the TIME_WAIT reopen.
 
-Release 1.0 (tag `v1.0`, commit afff93f). Every figure below comes from run r19, one
-`make signoff` at that commit from an empty build folder
-(`runs/r19_release.rst`). All three builds are signed off:
+Release 1.0 is commit afff93f, signed off by run r19 (`runs/r19_release.rst`), one
+`make signoff` at that commit from an empty build folder. Every figure below comes
+from that run. All three builds are signed off:
 
 | Build | Sign-off verdict | Own checks |
 |---|---|---|
@@ -29,6 +29,23 @@ The picture shows A0's final block of run r19 (byte for byte r16's and r17's) wi
 filler cells: key-table pairs west of the spine, record pairs east of it, the corridor
 between the macro rows and the power straps.
 
+## Releases
+
+A release is named by its commit and by the run that signed it off. The repository
+carries no tags.
+
+| Release | Commit | Run | Builds and verdicts | What changed |
+|---|---|---|---|---|
+| 1.0 | afff93f | r19 (`runs/r19_release.rst`) | A0 SIGNOFF PASS (28 passed, own checks 10 of 10), liberal SIGNOFF PASS (29 passed, own checks 8 of 8), A1 SIGNOFF PASS (29 passed, own checks 8 of 8) | first release, A0 and both metal-only respins |
+
+To rebuild a release, check out its commit with `git checkout afff93f` (or
+`git worktree add ../autoharp-1.0 afff93f` to keep your working tree) and run
+`make signoff` from an empty build folder. The release build was repeated from a
+clean checkout of commit 43f3475 with an empty build folder. In 2 h 31 min it gave
+the same verdicts and every figure of this README to the last digit. A0 had 29
+checks passed, the record check among them, the liberal build and A1 30 each, and
+every own check passed (10, 8 and 8).
+
 ## Targets and results
 
 Run r19 (`runs/r19_release.rst`) was `make signoff THREADS=12 SIGNOFF_JOBS=2
@@ -37,7 +54,7 @@ In one make of 2 h 22 min it built A0 from synthesis through the ECO stage to GD
 hand-off views and spare map, built both respins by their ECO scripts, and ran the
 whole sign-off and the own checks on all three builds. Its figures equal those of r16
 (commit 708492e) and r17 (commit 9442c06), and `runs/signoff.csv` came out byte for
-byte unchanged. Records of every run are in `runs/`. After `v1.0`, the respin spare
+byte unchanged. Records of every run are in `runs/`. After release 1.0, the respin spare
 map marks a spare as used only where its connections differ from A0's, and
 `make spare-map-respin` and `make xor-base` work when called alone. No input of a
 layout stage or of a sign-off configuration has changed since afff93f.
@@ -81,7 +98,7 @@ views and constraints of A0, the respin scripts of both changes, the hand-off vi
 spare maps of both respins, the base-layer XOR of both (no difference on any layer
 through M1, and its fault case), the equivalence of each respin to its patched RTL
 (and its fault case, run on r17's builds), and the release: one `make signoff` from an
-empty build folder that signs off all three builds (r19, tag `v1.0`).
+empty build folder that signs off all three builds (r19, release 1.0 at commit afff93f).
 
 Open:
 
