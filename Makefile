@@ -50,26 +50,28 @@ export POST_GLOBAL_PLACE_TCL
 # Layout stages of one build, from its netlist to GDS
 # $(1) is the build folder and $(2) its layout settings, NAME=VALUE words that the flow
 # scripts read from the environment (flow/config.tcl, flow_setting). A0 has none, so
-# every script takes its own defaults, which are A0's. Each stage's stamp holds the
-# settings, so that a changed setting redoes the stage and those after it. $(3) lists
-# files that must exist before the floorplan starts.
+# every script takes its own defaults, which are A0's. A setting is named after the
+# stage that reads it (FLOORPLAN_, PDN_, PLACE_, CTS_, GRT_, ROUTE_, ECO_, FINAL_), and
+# that stage's stamp holds it, so that a changed setting redoes the stage and, through
+# its database, those after it. $(3) lists files that must exist before the floorplan
+# starts.
 define layout_build
 $(1)/stamps/floorplan: $(1)/1_synth.v FORCE | $(3)
-	@$(STAMP) $$@ $$< $(COMMON) flow/floorplan.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/floorplan.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter FLOORPLAN_%,$(2))
 
 $(1)/2_floorplan.odb: $(1)/stamps/floorplan
 	@mkdir -p $(1)/logs
 	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/2_floorplan.log flow/floorplan.tcl
 
 $(1)/stamps/pdn: $(1)/2_floorplan.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/pdn.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/pdn.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter PDN_%,$(2))
 
 $(1)/3_pdn.odb: $(1)/stamps/pdn
 	@mkdir -p $(1)/logs
 	BUILD_DIR=$(1) $(2) $(OPENROAD) -log $(1)/logs/3_pdn.log flow/pdn.tcl
 
 $(1)/stamps/place: $(1)/3_pdn.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)" $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)" $(filter PLACE_%,$(2))
 
 $(1)/4_place.odb: $(1)/stamps/place
 	@mkdir -p $(1)/logs
@@ -77,7 +79,7 @@ $(1)/4_place.odb: $(1)/stamps/place
 
 # Clock tree
 $(1)/stamps/cts: $(1)/4_place.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/cts.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/cts.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter CTS_%,$(2))
 
 $(1)/5_cts.odb: $(1)/stamps/cts
 	@mkdir -p $(1)/logs
@@ -85,7 +87,7 @@ $(1)/5_cts.odb: $(1)/stamps/cts
 
 # Global routing and its repair
 $(1)/stamps/grt: $(1)/5_cts.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/global_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/global_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter GRT_%,$(2))
 
 $(1)/6_1_grt.odb: $(1)/stamps/grt
 	@mkdir -p $(1)/logs
@@ -93,7 +95,7 @@ $(1)/6_1_grt.odb: $(1)/stamps/grt
 
 # Detailed routing and fill
 $(1)/stamps/route: $(1)/6_1_grt.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/route.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/route.tcl -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter ROUTE_%,$(2))
 
 $(1)/6_route.odb: $(1)/stamps/route
 	@mkdir -p $(1)/logs
@@ -101,7 +103,7 @@ $(1)/6_route.odb: $(1)/stamps/route
 
 # Timing and electrical ECO on the routed database
 $(1)/stamps/eco: $(1)/6_route.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl eco/eco_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl eco/eco_route.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter ECO_%,$(2))
 
 $(1)/6_eco.odb: $(1)/stamps/eco
 	@mkdir -p $(1)/logs
@@ -110,7 +112,7 @@ $(1)/6_eco.odb: $(1)/stamps/eco
 
 # Final database, netlist and parasitics
 $(1)/stamps/final: $(1)/6_eco.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2)
+	@$(STAMP) $$@ $$< $(COMMON) flow/finish.tcl $(SDC_FILE) -- THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(filter FINAL_%,$(2))
 
 $(1)/7_final.odb: $(1)/stamps/final
 	@mkdir -p $(1)/logs
@@ -451,7 +453,7 @@ ir-breakdown-fault:
 # height, a core of 4,483 sites (242.082 um) and A0's band split (specification, section
 # "Compact derivative"). Its settings are passed to every layout stage; A0 has none.
 COMPACT_DIR ?= build/$(DESIGN)_compact
-COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27 PDN_CHANNEL_STRAPS=1
+COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27 PDN_CHANNEL_STRAPS=1 GRT_SLEW_MARGIN=20 GRT_SLEW_ROUNDS=3
 
 .PHONY: compact-rtl compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final compact-gds handoff-compact signoff-compact check-floorplan-compact check-floorplan-compact-fault spare-map-compact
 
@@ -472,7 +474,8 @@ compact-gds: $(COMPACT_DIR)/7_final.gds
 
 # Spare map, sign-off and own checks of the derivative
 # It is a layout build of its own, so it gets A0's list of own checks, on its patched
-# sources and with its outline settings.
+# sources and with its outline settings, and the fault cases of its floorplan check. CI
+# builds A0 only, so these run here.
 spare-map-compact: $(COMPACT_DIR)/reports/spare_cells.csv
 
 $(COMPACT_DIR)/reports/spare_cells.csv: $(COMPACT_DIR)/7_final.odb flow/spare_map.tcl
@@ -484,6 +487,7 @@ signoff-compact: $(COMPACT_DIR)/7_final.gds $(COMPACT_DIR)/reports/spare_cells.c
 	BUILD_DIR=$(COMPACT_DIR) CHECKS_DIR=$(COMPACT_DIR)/checks $(COMPACT_SETTINGS) \
 	  RTL_DIR=$(COMPACT_DIR)/src/rtl XPROP_TB=$(COMPACT_DIR)/src/tests/xprop/xprop_reset_tb.sv \
 	  scripts/run_own_checks.sh | tee $(COMPACT_DIR)/checks/own_checks.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory check-floorplan-compact-fault 2>&1 | tee $(COMPACT_DIR)/checks/floorplan_fault.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -q "^SIGNOFF PASS" $(COMPACT_DIR)/signoff.log
 
 # Floorplan check of the derivative on its own targets, and its fault cases

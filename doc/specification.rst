@@ -800,12 +800,34 @@ placeable area outside the macros 26% smaller, while the power is the same. A0 l
 only 0.4 mV of its 14 mV on VSS (1.94% of 2% in run r19).
 
 The static drop breakdown of run r13 puts two thirds of A0's drop in the M2 rail stub
-between a macro halo and the first M5 strap in a channel. The derivative therefore
-strengthens the channels and the spine at M5, with added straps or M2-to-M5 via
-stacks. Wider rails are not used, because they would block M2 tracks. The added
-straps are described in the derivative's run record. The drop is budgeted by layer
-with 4 mW for each SRAM, and it is checked on the placed database before routing and
-again at sign-off.
+between a macro halo and the first M5 strap in a channel. The core straps stand 5.4 um
+apart wherever the macros leave them, so such a stub can be up to 5.4 um long. The
+derivative therefore adds a VDD and VSS pair of M5 straps, at A0's width and spacing,
+0.25 um inside the halo edge on every macro side that faces a channel, the spine or a
+band, over the height of the macro. Each added strap gets pdngen's own via stacks to
+every M2 rail of its net and vias to the M6 straps above. A side that already has a
+strap of each net within 1 um of its halo, or where a new strap would come within
+0.3 um of another M5 shape, is left as it is: 20 of the 24 sides get a pair. Wider
+rails are not used, because they would block M2 tracks. The setting
+``PDN_CHANNEL_STRAPS`` turns the added straps on, and A0 builds without them.
+
+The drop is budgeted by layer with 4 mW for each SRAM. Before detailed routing,
+``make ir-estimate`` solves the grid of the global-route database with the mean power
+of each cell type from a sign-off run, and sign-off's analysis then checks the drop of
+the final database.
+
+Slew repair at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage repairs slew once and then routes the changed nets again, and
+that incremental route can send a net on a long detour that nothing checks afterwards.
+In A0 this left 19 pins over the 320 ps limit at global route and 21 on the routed
+database, although the repair had left none over 300 ps. The extracted slew of a pin
+also reads up to 1.22 times its global-route estimate, from the scatter of coupling
+capacitance between nets. The derivative therefore repairs with a margin of 20%
+(256 ps, ``GRT_SLEW_MARGIN=20``) and repeats the repair after each incremental route,
+up to three times (``GRT_SLEW_ROUNDS=3``), until the worst pin is inside the margin or
+a round changes no cell. A0 keeps its single repair with a margin of 10%.
 
 Clock entry
 ~~~~~~~~~~~
