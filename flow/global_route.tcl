@@ -22,7 +22,7 @@ proc report_corner_slack {stage stream} {
   }
 }
 
-# Repair slew again after each incremental route
+# Repair slew again after the last incremental route
 # The incremental route gives the nets that it takes in only the capacity that is left. In
 # r19's global route the detours put 19 pins over the 320 ps limit, where repair_design had
 # left none over 300 ps. The rounds stop once the worst pin is inside the margin or a repair
@@ -76,7 +76,9 @@ close $stream
 # The incremental route takes in only the nets that the repair and legalization touched.
 # A0 repairs once with a margin of 10%. A derivative can widen the margin for the change
 # from these wires to the extracted ones (GRT_SLEW_MARGIN) and repair again after each
-# incremental route (GRT_SLEW_ROUNDS).
+# incremental route that follows the timing repair (GRT_SLEW_ROUNDS). Rounds run here as
+# well stopped the timing repair below with GRT-0229 (an edge usage of 65534) on the
+# derivative, so they run only once the timing repair is done.
 set slew_margin [flow_setting GRT_SLEW_MARGIN 10]
 set slew_rounds [flow_setting GRT_SLEW_ROUNDS 0]
 if {![string is double -strict $slew_margin] || $slew_margin < 0 || $slew_margin >= 100} {
@@ -92,7 +94,6 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set stream [open $report a]
 report_corner_slack "after slew repair" $stream
-repair_rerouted_slew $slew_margin $slew_rounds "slew round" $stream
 close $stream
 
 # Repair setup, then hold, on global-route wires
