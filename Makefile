@@ -250,7 +250,7 @@ image-final: final
 # Continuous integration: every step runs, and the summary counts the failures
 ci:
 	@passed=0; failed=0; \
-	for step in check-function check-early check-floorplan check-floorplan-fault handoff-sdc-fault eco-check-cases; do \
+	for step in check-function check-early check-floorplan check-floorplan-fault check-floorplan-compact check-floorplan-compact-fault handoff-sdc-fault eco-check-cases; do \
 	  echo "ci: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
@@ -453,7 +453,7 @@ ir-breakdown-fault:
 # height, a core of 4,483 sites (242.082 um) and A0's band split (specification, section
 # "Compact derivative"). Its settings are passed to every layout stage; A0 has none.
 COMPACT_DIR ?= build/$(DESIGN)_compact
-COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27 PDN_CHANNEL_STRAPS=1 GRT_SLEW_MARGIN=20 GRT_SLEW_ROUNDS=3
+COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27 PDN_CHANNEL_STRAPS=1
 
 .PHONY: compact-rtl compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final compact-gds handoff-compact signoff-compact check-floorplan-compact check-floorplan-compact-fault spare-map-compact
 
@@ -474,8 +474,8 @@ compact-gds: $(COMPACT_DIR)/7_final.gds
 
 # Spare map, sign-off and own checks of the derivative
 # It is a layout build of its own, so it gets A0's list of own checks, on its patched
-# sources and with its outline settings, and the fault cases of its floorplan check. CI
-# builds A0 only, so these run here.
+# sources and with its outline settings, and the fault cases of its floorplan check,
+# which CI runs as well.
 spare-map-compact: $(COMPACT_DIR)/reports/spare_cells.csv
 
 $(COMPACT_DIR)/reports/spare_cells.csv: $(COMPACT_DIR)/7_final.odb flow/spare_map.tcl

@@ -824,10 +824,15 @@ that incremental route can send a net on a long detour that nothing checks after
 In A0 this left 19 pins over the 320 ps limit at global route and 21 on the routed
 database, although the repair had left none over 300 ps. The extracted slew of a pin
 also reads up to 1.22 times its global-route estimate, from the scatter of coupling
-capacitance between nets. The derivative therefore repairs with a margin of 20%
-(256 ps, ``GRT_SLEW_MARGIN=20``) and repeats the repair after each incremental route,
-up to three times (``GRT_SLEW_ROUNDS=3``), until the worst pin is inside the margin or
-a round changes no cell. A0 keeps its single repair with a margin of 10%.
+capacitance between nets. The stage therefore takes a repair margin
+(``GRT_SLEW_MARGIN``, 10% by default) and a number of further repairs after the last
+incremental route (``GRT_SLEW_ROUNDS``, none by default), which stop once the worst
+pin is inside the margin or a round changes no cell. On A0's global-route database, a
+margin of 20% (256 ps) with three rounds left no pin over 256 ps other than clock and
+scan enable pins. On the derivative, the same margin stopped the timing repair that
+follows with GRT-0229 (an edge usage below zero in the incremental route), and the
+derivative keeps A0's single repair at 10%. Its remaining slew is repaired by the ECO
+stage, as in A0.
 
 Clock entry
 ~~~~~~~~~~~

@@ -76,9 +76,7 @@ close $stream
 # The incremental route takes in only the nets that the repair and legalization touched.
 # A0 repairs once with a margin of 10%. A derivative can widen the margin for the change
 # from these wires to the extracted ones (GRT_SLEW_MARGIN) and repair again after each
-# incremental route that follows the timing repair (GRT_SLEW_ROUNDS). Rounds run here as
-# well stopped the timing repair below with GRT-0229 (an edge usage of 65534) on the
-# derivative, so they run only once the timing repair is done.
+# incremental route that follows the timing repair (GRT_SLEW_ROUNDS).
 set slew_margin [flow_setting GRT_SLEW_MARGIN 10]
 set slew_rounds [flow_setting GRT_SLEW_ROUNDS 0]
 if {![string is double -strict $slew_margin] || $slew_margin < 0 || $slew_margin >= 100} {

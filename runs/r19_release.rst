@@ -7,7 +7,7 @@ It built A0 from synthesis through the ECO stage to GDS, hand-off views and spar
 then both respins by their ECO scripts from A0's final database, and ran the whole
 ``signoff run`` and the own checks on each build. Nothing was stopped, resumed or run
 again by hand. It is the first such run since the respin ECO's rule check was repaired
-(r18), and ``v1.0`` is tagged on its commit.
+(r18), and its commit is release 1.0 (the repository carries no tags).
 
 The run took 2 h 22 min, where r17 took 4 h 33 min for A0 alone. It ran on a
 replacement machine of the same size (15 cores, 47 GB), and every figure below equals
