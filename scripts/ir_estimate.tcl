@@ -34,7 +34,7 @@ proc flavourless {key} {
 }
 
 proc family {key} {
-  return "^[regsub {x[0-9p]+(f)?$} [regsub {:clock$} [flavourless $key] {}] {}]"
+  return "^[regsub {[0-9]*x[0-9p]+(f)?$} [regsub {:clock$} [flavourless $key] {}] {}]"
 }
 
 set stream [open $power_file]
