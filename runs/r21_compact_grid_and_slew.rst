@@ -12,12 +12,13 @@ Channel straps
 
 In A0 the core M5 straps stand 5.4 um apart wherever the macros leave them, and two
 thirds of the worst drop lay in the M2 rail between a macro's halo and the first strap.
-On the derivative's grid the same gaps run up to 5.5 um (VSS, east of
-``u_conn_table.g_row[0].g_col[0]``), measured from each halo edge to the nearest strap
-of the net in the channel. ``PDN_CHANNEL_STRAPS`` adds a VDD and VSS pair 0.25 um inside
+On the derivative's grid the same gaps run up to 5.4 um (VSS, between the west band and
+the westernmost key-table macros), measured from each halo edge to the nearest strap of
+the net beside it. ``PDN_CHANNEL_STRAPS`` adds a VDD and VSS pair 0.25 um inside
 the halo edge on each macro side that faces a channel, the spine or a band, over the
 macro's height, with pdngen's own via stacks to every rail of the net and vias to the M6
-straps. 20 of the 24 sides got a pair; four already had a strap of each net within 1 um.
+straps. 20 of the 24 sides got a pair; the other four already had a strap of each net within
+1 um of the halo, or no room for a pair.
 ``check_power_grid`` passes on both nets, and placement came out the same as r20's
 (46,115 cells, the same worst slack), since the placer does not see the M5 straps.
 
