@@ -7,7 +7,7 @@ the whole die: 17 min 43 s at 12 threads and 32.4 GB in r19, for 211 nets. The r
 scripts route only their touched nets, in sessions of their own, with every other net
 held as special wiring (``eco/eco_route.tcl``). This trial gave the ECO stage the same
 route and ran it on a copy of r19's routed A0 database, at 4 threads. The code is kept
-on the branch ``eco-held-route-trial`` and is used by no build.
+not part of the flow.
 
 How it ran
 ----------
