@@ -6,7 +6,7 @@ moved and runs one ``detailed_route`` in its session. That route starts with pas
 the whole die: 17 min 43 s at 12 threads and 32.4 GB in r19, for 211 nets. The respin
 scripts route only their touched nets, in sessions of their own, with every other net
 held as special wiring (``eco/eco_route.tcl``). This trial gave the ECO stage the same
-route and ran it on a copy of r19's routed A0 database, at 4 threads. The code is kept
+route and ran it on a copy of r19's routed A0 database, at 4 threads. The trial code is
 not part of the flow.
 
 How it ran
