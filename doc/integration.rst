@@ -395,9 +395,9 @@ Net      Layer  Width     Pitch     Straps (x of the west edge)
 
 Join your grid to every strap. The static drop limit of 2% on each rail and the
 estimate of 4 mW in each SRAM are A0's, and the block takes the whole 2% for itself.
-The derivative draws A0's power from a smaller area, so its grid has added M5 straps
-or M2-to-M5 via stacks in the macro channels and the spine. Nothing changes for you
-at the M9 pins.
+The derivative draws A0's power from a smaller area, so its grid adds a VDD and VSS
+pair of M5 straps beside each macro in the channels, the spine and the bands. Nothing
+changes for you at the M9 pins.
 
 Hand-off views
 ~~~~~~~~~~~~~~
