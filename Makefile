@@ -510,3 +510,11 @@ IR_OUT ?= $(dir $(IR_DB))reports/ir_estimate
 .PHONY: ir-estimate
 ir-estimate:
 	IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) openroad -no_splash -no_init -threads 1 -exit scripts/ir_estimate.tcl
+
+# Placement density and global-route demand by region (bands, corridor, channels, spine)
+# of a global-route database; it stops on a database without macros or route guides.
+REGION_DB ?= $(COMPACT_DIR)/6_1_grt.odb
+
+.PHONY: region-usage
+region-usage:
+	REGION_DB=$(REGION_DB) openroad -no_splash -no_init -threads 1 -exit scripts/region_usage.tcl
