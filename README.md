@@ -142,15 +142,20 @@ The test command, which CI runs, is:
 
 It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the flow through placement, `signoff run --early` on the placed
-database, the floorplan check with its fault case, the fault case of the
+database, the floorplan check with its fault case, the compact derivative's flow
+through placement with its floorplan check and fault cases, the fault case of the
 hand-off constraint check and the cases of the respin ECO's rule-check reading
-(`make eco-check-cases`, below), and prints a pass and fail count. The flow alone is
+(`make eco-check-cases`, below), and prints a pass and fail count. It took 19 min 18 s
+at 8 threads in a clean clone of 1670a5e, beside a detailed route. The flow alone is
 `make synth`, `make floorplan`, `make pdn` and `make place`. A stage is redone only when the content of its inputs changes.
 `make model` runs the Murphi models (outside CI). `make signoff` builds A0, the
-liberal build and A1 to GDS, spare map and hand-off views, and runs the whole `signoff`
-and the own checks on each (`scripts/run_own_checks.sh`, and with `--fault` each check
-on its bad input). A failure in one build does not stop the others, and the last lines
-give each build's verdict. `SIGNOFF_JOBS=2` runs A0's sign-off beside the respin
+liberal build, A1 and the compact derivative to GDS, spare map and hand-off views, and
+runs the whole `signoff` and the own checks on each (`scripts/run_own_checks.sh`, and
+with `--fault` each check on its bad input). A failure in one build does not stop the
+others, and the last lines give each build's verdict and the machine's peak memory
+over the run (`scripts/memory_watch.sh`, samples in `build/signoff_memory.csv`). The
+derivative's layout starts only once A0, the liberal build and A1 have left their
+routing stages, so that two detailed routes never run side by side. `SIGNOFF_JOBS=2` runs A0's sign-off beside the respin
 layouts. Three sign-off runs side by side need more than the 47 GB of
 the build machine (r18b). The whole `make signoff THREADS=12 SIGNOFF_JOBS=2` took
 2 h 22 min in r19. A0 reached its final views in 1 h 8 min, most of it in the
@@ -172,6 +177,22 @@ when the parts do not add up to the sign-off's own figure within 1%.
 `make ir-breakdown-fault` shows it refusing a current file cut short.
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
+
+The compact derivative is built by the same stages with its own settings
+(`COMPACT_SETTINGS` in the Makefile: the core width, band split, floorplan targets and
+channel straps), which the flow scripts read with `flow_setting` and which default to
+A0's values. `make compact-rtl` writes its patched sources to
+`build/autoharp_nat_compact/src`, and `make compact-synth`, `compact-place`,
+`compact-grt`, `compact-route`, `compact-final` and `compact-gds` run its stages.
+`make check-floorplan-compact` checks its floorplan against its own targets (62.5% and
+1.27:1), and `make check-floorplan-compact-fault` shows the check failing on a turned
+macro, a moved pin and the derivative held to A0's targets. `make handoff-compact`,
+`make spare-map-compact` and `make signoff-compact` write its views, spare map and
+sign-off. `make ir-estimate IR_DB=...` solves the grid of a database before detailed
+routing with each cell at the mean power of its master in a sign-off run, and `make
+region-usage REGION_DB=...` gives the cell density and the global-route demand of each
+layer in the bands, corridor, channels and spine. `scripts/compare_final.py A B`
+compares two build folders' final DEF and every layer of their GDS.
 
 `make handoff` writes the hand-off views to `$(BUILD_DIR)/handoff`: the GDS, the
 LEF, Liberty and SPEF for each corner, the netlist and one SDC for each mode. The SDC
