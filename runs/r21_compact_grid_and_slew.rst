@@ -92,6 +92,32 @@ Pass                  Violations
 5                     0
 ====================  ==========================================
 
-It took 31 min 50 s (20 min 26 s for A0 at 12 threads in r19) at a peak of 24.7 GB. The
-ECO stage and sign-off were not run on this database. The release run (r22) builds the
-derivative again from an empty folder at 12 threads.
+It took 31 min 50 s (20 min 26 s for A0 at 12 threads in r19) at a peak of 24.7 GB.
+
+Drop on the routed database
+---------------------------
+
+``signoff run signoff/autoharp_nat_compact.toml --only ir -D final=6_route`` judged the
+routed database before the ECO stage (6 min 13 s): 5.40 mV on VDD and 5.56 mV on VSS
+(0.77% and 0.79%), both under clock leaf buffers in the corridor at (205, 87) um.
+``make ir-breakdown`` on that folder splits them by layer, each path summing to the
+tool's figure:
+
+====================  ============  ============  ============  ============
+Part                  VDD (mV)      VSS (mV)      A0 r13 VDD    A0 r13 VSS
+====================  ============  ============  ============  ============
+rails M1, V1, M2      2.232         2.726         8.517         8.947
+via stacks V2 to V4   0.809         0.817         1.931         2.264
+M5, V5, M6            0.556         0.740         0.554         0.522
+M7 and V6             0.975         0.761         1.192         1.330
+M8, M9, V7, V8        0.833         0.517         0.847         0.542
+sum                   5.404         5.562         13.041        13.606
+====================  ============  ============  ============  ============
+
+The rail stub that held two thirds of A0's drop is gone: the worst rails now reach a
+strap within about 2 um. The upper layers carry about what they carried in A0. The ECO
+stage still adds cells before sign-off, and A0's worst node came from a cluster of clock
+buffers, so the final figure is the one of the release run (r22).
+
+The ECO stage and the rest of the sign-off were not run on this database. The release
+run (r22) builds the derivative again from an empty folder at 12 threads.
