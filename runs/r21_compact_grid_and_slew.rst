@@ -114,8 +114,9 @@ M8, M9, V7, V8        0.833         0.517         0.847         0.542
 sum                   5.404         5.562         13.041        13.606
 ====================  ============  ============  ============  ============
 
-The rail stub that held two thirds of A0's drop is gone: the worst rails now reach a
-strap within about 2 um. The upper layers carry about what they carried in A0. The ECO
+The rails hold less than half of the drop where they held two thirds in A0: the worst
+pin's rail runs 2.7 um to its via stack (VSS, from x 204.98 to 202.26 um), where A0's
+ran 4.1 um to the first strap beside a macro halo. The upper layers carry about what they carried in A0. The ECO
 stage still adds cells before sign-off, and A0's worst node came from a cluster of clock
 buffers, so the final figure is the one of the release run (r22).
 
