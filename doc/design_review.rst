@@ -247,8 +247,8 @@ Review of the compact derivative
 --------------------------------
 
 The plan of the compact derivative was reviewed against the requirements, A0's
-floorplan and the figures of release run r19. Where the covering run has not been
-made yet, the last column names its make target and says what it checks.
+floorplan and the figures of release run r19. The last column names the test or run
+that covers each finding and what it gave.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +267,10 @@ made yet, the last column names its make target and says what it checks.
      - The derivative's outline figures are that build's own settings of the check.
        A0 keeps 53% and 1.5:1.
      - floorplan check on A0 (``make check-floorplan``) and on the derivative
-       (``make check-floorplan-compact``), and its fault case on the derivative
-       (``make check-floorplan-compact-fault``), which must fail on a wrong outline
+       (``make check-floorplan-compact``), and its fault cases on the derivative
+       (``make check-floorplan-compact-fault``), which fail on a turned macro, a moved
+       pin and the derivative held to A0's targets. All pass in CI (dry run of
+       1670a5e) and in run r22 (62.57% and 1.272).
    * - R19
      - Firmware needs the liberal window mode on the next stepping. Built from A0's
        netlist, the derivative would ignore a write of the liberal bit and drop
@@ -277,9 +279,10 @@ made yet, the last column names its make target and says what it checks.
      - The derivative is synthesized from the A0 RTL with the liberal-mode patch.
        The TIME_WAIT change stays out, and the spare clusters and the 120 ps loop
        reserve are kept for it.
-     - bench runs of liberal mode on the patched copy; the whole sign-off of the
-       derivative (``make signoff-compact``), with a tracker loop margin of at least
-       120 ps
+     - the bench of the patched copy with its liberal runs, coverage and mutants,
+       which pass in the derivative's sign-off in run r22, and the tracker loop margin
+       of at least 120 ps (own check). The whole sign-off of r22 fails on the
+       clock-pin slew alone, which stays open.
    * - R20
      - Once the derivative is part of ``make signoff``, ``make -j 2`` would start its
        layout beside A0's. A detailed route peaks near 29 GB and the ECO stage's near
@@ -288,8 +291,10 @@ made yet, the last column names its make target and says what it checks.
      - high
      - The derivative's layout waits until the released builds have left their
        routing stages.
-     - the release run of ``make signoff`` from an empty build folder, which records
-       the machine's peak memory
+     - the release run r22 of ``make signoff`` from an empty build folder: the
+       derivative's layout began once A1's ECO had ended, and the machine's memory
+       peaked at 45.2 GB, during A0's sign-off beside the liberal ECO script, with no
+       two detailed routes side by side.
    * - R21
      - 15% less than 56,439.9 um\ :sup:`2` is 47,973.9 um\ :sup:`2`, but the planned
        die width of 246.56 um gives 47,998 um\ :sup:`2`, and its core of 242.24 um is
@@ -297,12 +302,17 @@ made yet, the last column names its make target and says what it checks.
      - medium
      - The core is 242.082 um (4,483 sites) and the die 246.402 x 194.670 um, or
        47,967 um\ :sup:`2`. The goal is at most 47,973 um\ :sup:`2`.
-     - sign-off goal ``die_area_um2`` of the derivative
+     - sign-off goal ``die_area_um2`` of the derivative: 47,967 um\ :sup:`2` in run
+       r22, which passes.
    * - R22
      - The derivative draws A0's power from a smaller area, and wider rails would
        block M2 tracks.
      - low
-     - M5 straps or M2-to-M5 via stacks are added in the channels and the spine. The
-       drop is budgeted by layer and checked on the placed database.
-     - drop breakdown by layer of the derivative on its placed database before
-       routing and at sign-off (``make ir-breakdown``)
+     - A VDD and VSS pair of M5 straps is added beside each macro in the channels,
+       the spine and the bands, with pdngen's stacks to the rails. The drop is
+       budgeted by layer and estimated before detailed routing.
+     - the estimate on the global-route database (``make ir-estimate``): 5.22 and
+       5.90 mV without the straps, 4.20 and 4.39 mV with them (r20, r21); sign-off's
+       drop of the routed database split by layer (``make ir-breakdown``, r21): rails
+       2.2 and 2.7 mV where A0's were 8.5 and 8.9; sign-off in r22: 0.77% and
+       0.79%.

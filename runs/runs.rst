@@ -33,8 +33,13 @@ r17   9442c06  A0, respins     +5.8      0         +1.0 FF    0         0      7
 r18   ba03a4d  respins         +5.8      0         +1.0 FF    0         0      7,677       r18_respin_spacing.rst
 r18b  8439b62  sign-off        +5.8      0         +1.0 FF    0         0      7,677       r18_respin_spacing.rst
 r19   afff93f  A0, respins     +5.8      0         +1.0 FF    0         0      7,677       r19_release.rst
+r20   1170bf6  compact, GRT    +0.1 *    0 *       +10.0 FF   0         n/a    n/a         r20_compact_first_layout.rst
+r21   fbca5bb  compact, route  -0.4 *    -0.4 *    +10.0 FF   0         0      n/a         r21_compact_grid_and_slew.rst
+r22   1670a5e  four builds     +5.1      0         +1.2 FF    0         0      7,707       r22_release.rst
 ====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
 
-Two records sit beside the runs: ``ir_breakdown_r13.rst`` splits the static drop of
-r13's sign-off by layer, and ``a1_trial.rst`` records the respin scripts on r13's routed
-database.
+Rows r20 to r22 are the compact derivative, and r22's figures are the derivative's;
+its A0, liberal build and A1 equal r19's. Three records sit beside the runs:
+``ir_breakdown_r13.rst`` splits the static drop of r13's sign-off by layer,
+``a1_trial.rst`` records the respin scripts on r13's routed database, and
+``eco_held_route_trial.rst`` the ECO stage with held wiring on r19's A0.
