@@ -6,9 +6,12 @@ connection in a four-way cuckoo key table, reads the connection record, checks t
 TCP window and state, rewrites addresses, ports, sequence and acknowledgement
 numbers with incremental checksum updates, and hands the header to the deparser
 with a verdict, 13 cycles after it arrived. It is one flat block on ASAP7 at
-1.2 GHz with sixteen 256x128 SRAMs, in three builds: A0, the first tape-out; the
-liberal build, A0 with the liberal window mode made with spare cells; and A1, the
-metal-only respin with the liberal window mode and the TIME_WAIT reopen.
+1.2 GHz with sixteen 256x128 SRAMs, in three released builds: A0, the first tape-out;
+the liberal build, A0 with the liberal window mode made with spare cells; and A1, the
+metal-only respin with the liberal window mode and the TIME_WAIT reopen. A fourth
+build, the compact derivative `autoharp_nat_compact`, is the A0 RTL with the liberal
+window mode synthesized as logic, in an outline with 15% less die area, for the DPU's
+next stepping (section Compact derivative below).
 
 Release 1.0 is commit afff93f, signed off by run r19 (`runs/r19_release.rst`), one
 `make signoff` at that commit from an empty build folder. Every figure below comes
@@ -21,7 +24,10 @@ from that run. All three builds are signed off:
 | A1 | SIGNOFF PASS (29 passed): signed off | 8 of 8 passed |
 
 `signoff run --release` on the same builds passed too (A0 29 passed, liberal and A1
-30 each, the recorded figures among them).
+30 each, the recorded figures among them). Run r22 at commit 1670a5e rebuilt all three
+from an empty build folder with the derivative's settings in the flow scripts, and gave
+the same verdicts, own checks and figures, with each final DEF and GDS equal to r19's
+(`runs/r22_release.rst`).
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
@@ -37,8 +43,10 @@ carries no tags.
 | Release | Commit | Run | Builds and verdicts | What changed |
 |---|---|---|---|---|
 | 1.0 | afff93f | r19 (`runs/r19_release.rst`) | A0 SIGNOFF PASS (28 passed, own checks 10 of 10), liberal SIGNOFF PASS (29 passed, own checks 8 of 8), A1 SIGNOFF PASS (29 passed, own checks 8 of 8) | first release, A0 and both metal-only respins |
+| 1.1 candidate, not released | 1670a5e | r22 (`runs/r22_release.rst`) | A0, liberal and A1 SIGNOFF PASS (28, 29, 29 passed; own checks 10, 8, 8), each final layout equal to r19's; compact derivative SIGNOFF FAIL on `clocks` only (27 passed; clock-pin slew 64.7 ps against 60) | compact derivative added; released builds unchanged |
 
-To rebuild a release, check out its commit with `git checkout afff93f` (or
+Release 1.1 needs the derivative signed off as well, so it is not made yet; row 1.1
+above is the candidate run. To rebuild a release, check out its commit with `git checkout afff93f` (or
 `git worktree add ../autoharp-1.0 afff93f` to keep your working tree) and run
 `make signoff` from an empty build folder. The release build was repeated from a
 clean checkout of commit 43f3475 with an empty build folder. In 2 h 31 min it gave
@@ -85,6 +93,39 @@ layout stage or of a sign-off configuration has changed since afff93f.
 | Mutants | 85% of 30, 70% of 20 in control | passes | sign-off `mutants`, r19 | met |
 | A1 metal-only respin | both changes signed off, base layers unchanged | liberal change 14 spare gates and 1 spare flop, TIME_WAIT change 5 gates more; all 18 base layers through M1 equal A0's (XOR); both respins equivalent to their patched RTL; every check of both sign-offs passes, routing and DRC among them | sign-off and own checks, r19 | met |
 
+## Compact derivative
+
+![Compact derivative, routed](doc/images/autoharp_nat_compact_final.png)
+
+`autoharp_nat_compact` is the A0 RTL with the liberal window mode, synthesized as a new
+netlist and laid out in A0's height with a core of 4,483 sites (specification, section
+Compact derivative). The picture shows its final block of run r22 without filler
+cells: the bands on either side are 17.6 and 20.7 um wide, and the logic that left them
+fills the corridor, the channels and the spine. Every figure below comes from the
+release run r22 at commit 1670a5e (`runs/r22_release.rst`); commits after it change
+records, documents and scripts outside `make signoff` only. The derivative is not
+signed off: sign-off fails on the clock-pin slew alone.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Die area | at most 47,973 um2, 15% under A0 | 246.402 x 194.670 um, 47,967 um2 (15.0% under A0's 56,440); core 242.082 x 190.350 um | sign-off `goals`, r22 | met |
+| Starting utilization | about 62.5%, aspect 1.27:1 | 62.57% at the floorplan, 1.272; 66.1% final | floorplan check, sign-off, r22 | met |
+| Core clock, setup | 833 ps, every corner, both modes | func +5.1 / +166.5 / +227.2 ps (SS / TT / FF); scan_shift +12.6 / +235.2 / +340.4 ps | sign-off `slack`, r22 | met |
+| Hold | 8 ps uncertainty, both modes | +17.5 / +10.4 / +1.2 ps (SS / TT / FF) in both modes | sign-off `slack`, r22 | met |
+| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[7]_reg` | `scripts/loop_margin.tcl`, r22 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.77% on VDD (5.40 mV), 0.79% on VSS (5.56 mV), under clock leaf buffers in the corridor; rails 2.2 and 2.7 mV where A0's were 8.5 and 8.9 (`runs/r21_compact_grid_and_slew.rst`) | sign-off `ir`, r22 | met |
+| Slew | Liberty limits (320 ps) | no pin over; worst 290.1 ps at SS (`_68147_/B`), 29.9 ps to spare | sign-off `electrical`, r22 | met |
+| Clock-pin slew | 60 ps at TT | 64.7 ps at `u_ctrl.u_engine.path_way_q[3]_reg/CLK`, 10 of 8,848 pins over | sign-off `clocks`, r22 | not met |
+| Port skew | 41.7 ps from the mean | 30.1 ps at SS, 0 of 543 port registers over | sign-off `clocks`, r22 | met |
+| Routing and DRC | no violation or marker beyond a stock block's | 0 router violations, 567,526 um of wire; no DRC marker beyond a stock block's | sign-off `routing`, `drc`, r22 | met |
+| ECO stage | tens of cells, routed in minutes | 34 added, 26 resized, 160 nets; one detailed route of 14 min 56 s at 12 threads over the whole die | `flow/eco.tcl`, r22 | size met, time open |
+| Placed cells | about 50,000 | 46,115 placed, 53,202 final, 7,706.9 um2 | sign-off, r22 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square, cluster flops on ungated leaves | 1,158 spares (114 flops), 2.51%; no 25 um square without a flop and four gates; tracker and control clusters with their flops on ungated leaves | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r22 | met |
+| SLVT share | at most 28% of cells | 0.23% | `scripts/slvt_share.tcl`, r22 | met |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.4% of lines, 99.3% of branches; 93.3% and 100% of the mutants, on the patched RTL | sign-off `coverage`, `mutants`, r22 | met |
+| Power | reported at the workload | 88.5 mW at TT | sign-off `power`, r22 | reported |
+| Own checks | all pass | 10 of 10 passed (floorplan on its own targets, loop margin, spares, scan shift through every chain, latency, hand-off constraints and timing among them); both fault cases of its floorplan check fail as they must | `scripts/run_own_checks.sh`, r22 | met |
+
 ## What is closed and what is open
 
 Closed: the interface specification, the protocol models (`make model`), the RTL
@@ -100,19 +141,41 @@ through M1, and its fault case), the equivalence of each respin to its patched R
 (and its fault case, run on r17's builds), and the release: one `make signoff` from an
 empty build folder that signs off all three builds (r19, release 1.0 at commit afff93f).
 
+The compact derivative: its build in `make signoff`, after the released builds' routing
+stages; its floorplan, outline and floorplan check with fault cases (also in CI); the
+channel-edge M5 straps and the drop (0.79%); placement, clock tree, global and detailed
+routing to zero violations, the ECO stage, setup, hold, slew with 29.9 ps to spare,
+port skew, routing, DRC and LVS in r22. The release run r22 rebuilt A0, the liberal
+build and A1 from an empty folder with the derivative's settings in the flow, and each
+final layout equals r19's.
+
 Open:
 
+- The compact derivative fails sign-off on the clock-pin slew: 64.7 ps at TT against
+  60 ps on `u_ctrl.u_engine.path_way_q[3]_reg/CLK`, 10 of 8,848 pins (r22,
+  `signoff/pending`). The ECO stage repairs no clock slew, and A0's tree met it with
+  58.4 ps. Release 1.1 waits for this repair and a new release run.
 - The ECO stage's detailed route took 17 min 43 s at 12 threads in r19 (CPU 2 h 42
-  min; 1 h 00 min in r17 on the earlier machine), because its first passes cover the
-  whole die (`signoff/pending`, row `eco_routing`). The held-wiring route of the respin scripts routed the same repair's touched
-  nets on r13's database in a trial, but is not used by the stage.
-- Slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS). The ECO's
-  `repair_design` does not see that pin with its 10% margin on the routed database, so
-  the margin does not protect every net.
-- Electrical on the routed database before the ECO stage: 21 pins over the slew limit
-  remain for the ECO to repair. The global route's estimate put the worst net at 182 ps
-  where the extraction after detailed routing reads 338 ps, and that gap is not traced.
-- The static drop meets 2% but not the 1.8% aim.
+  min; 1 h 00 min in r17 on the earlier machine) and 14 min 56 s for the derivative in
+  r22, because its first passes cover the whole die (`signoff/pending`, row
+  `eco_routing`). A trial of the respin scripts' held-wiring route in the stage routed
+  r19's 211 nets to zero router violations at half the memory, but left 31
+  corner-spacing markers and took 19 minutes at 4 threads
+  (`runs/eco_held_route_trial.rst`), so the stage keeps its whole route.
+- Slew before the ECO stage: the global-route estimate reads up to 1.22 times less than
+  the extraction, and the incremental route's detours add more. A 20% margin with
+  repeated repairs cleared A0's estimate, but on the derivative it stopped the timing
+  repair with GRT-0229 (`signoff/pending`, row `grt_slew_margin`, r21), so both builds
+  repair at 10% once and leave the rest to the ECO stage.
+- `make signoff THREADS=12 SIGNOFF_JOBS=2` peaked at 45.2 GB of the machine's 47 GB in
+  r22, while A0's sign-off ran beside the liberal ECO script.
+- A0's slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS), a
+  pin that read 270 ps at global route. The ECO's `repair_design` does not see it with
+  its 10% margin on the routed database. On A0's routed database 21 pins were over the
+  limit before the ECO stage, from the detours and the coupling scatter above
+  (`runs/r21_compact_grid_and_slew.rst`).
+- A0's static drop meets 2% but not the 1.8% aim. The derivative's channel straps
+  (0.79%) are not applied to A0, whose layout is released.
 - DRC reads a sample of 116 of its 580 windows in each sign-off run. Four draws on
   each of r19's builds passed and cover about 227 windows, and seven on A1 about 264,
   the sites of both changes among them (`runs/r19_release.rst`). No run has checked
