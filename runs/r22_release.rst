@@ -109,7 +109,7 @@ clock-pin slew TT           64.7 ps, 10 pins over 60            58.4 ps
 port skew SS                30.1 ps (limit 41.7)                38.2 ps
 drop VDD / VSS              0.77% / 0.79% (5.40 / 5.56 mV)      1.86% / 1.94%
 wire                        567,526 um, 534,225 vias            572,875 um, 531,046 vias
-router violations, DRC      0, no marker beyond stock        0, the same
+router violations, DRC      0, no marker beyond stock           0, the same
 placed / final cells        46,115 / 53,202, 7,706.9 um2        45,746 / 52,796, 7,677.2 um2
 power TT                    88.5 mW                             88.3 mW
 ECO stage                   34 added, 26 resized, 160 nets,     42 added, 34 resized, 211 nets,
