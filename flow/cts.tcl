@@ -189,11 +189,56 @@ foreach net $leaves {
 puts "Moved $strays stray registers"
 
 # Hang each SRAM clock pin on the nearest leaf
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  lassign [nearest_leaf $leaves $pin_x $pin_y] best best_distance
-  $iterm connect $best
-  puts [format "  %-50s on %-40s %6.1f um" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+# An SRAM's clock pin takes 25 fF, as much as 60 flops. In the compact derivative two
+# SRAMs stood nearest to one leaf, whose BUFx12f then drove 63 fF, and its flops had
+# 64.7 ps of clock slew at TT in r22 against the 60 ps limit. With CTS_SRAMS_PER_LEAF
+# set, a leaf takes at most that many SRAMs: the pairs of SRAM and leaf are taken
+# nearest first, and an SRAM whose nearest leaf is full goes to the nearest one with room.
+# At 0 (the default, A0's) each SRAM takes its nearest leaf.
+set srams_per_leaf [flow_setting CTS_SRAMS_PER_LEAF 0]
+proc leaf_driver_distance {net x y} {
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set box [[$driver getInst] getBBox]
+      return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    }
+  }
+  error "leaf [$net getName] has no driver"
+}
+if {$srams_per_leaf == 0} {
+  foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [nearest_leaf $leaves $pin_x $pin_y] best best_distance
+    $iterm connect $best
+    puts [format "  %-50s on %-40s %6.1f um" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+} else {
+  if {[llength $sram_pins] > $srams_per_leaf * [llength $leaves]} {
+    utl::error FLW 22 "[llength $sram_pins] SRAMs do not fit on [llength $leaves] leaves at $srams_per_leaf each"
+  }
+  set pairs {}
+  foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest [lindex [nearest_leaf $leaves $pin_x $pin_y] 1]
+    foreach net $leaves {
+      lappend pairs [list [leaf_driver_distance $net $pin_x $pin_y] $nearest [[$iterm getInst] getName] $iterm $net]
+    }
+  }
+  set hung [dict create]
+  set load [dict create]
+  foreach pair [lsort -real -index 0 [lsort -dictionary -index 2 $pairs]] {
+    lassign $pair distance nearest name iterm net
+    set key [$net getName]
+    if {[dict exists $hung $name] || ([dict exists $load $key] && [dict get $load $key] >= $srams_per_leaf)} {
+      continue
+    }
+    $iterm connect $net
+    dict set hung $name 1
+    dict incr load $key
+    puts [format "  %-50s on %-40s %6.1f um%s" $name $key [expr {$distance / double($dbu)}] \
+      [expr {$distance > $nearest ? [format ", nearest leaf full at %.1f um" [expr {$nearest / double($dbu)}]] : ""}]]
+  }
+  puts "Hung [dict size $hung] SRAMs on [dict size $load] leaves, at most $srams_per_leaf each"
 }
 
 # Order each scan chain by clock leaf
