@@ -139,7 +139,26 @@ set stream [open $report a]
 puts $stream "after slew repair, before routing (new nets have no parasitics)"
 close $stream
 report_check_types -max_slew -max_capacitance -violators >> $report
+# Keep the registers' masters in the setup repair (ECO_KEEP_REGISTERS)
+# A register that the repair resizes gets its clock leaf routed again below, and the
+# detailed router may give the leaf a longer chain than the main route did. In the compact
+# derivative's trial run r23, the upsizing of seed_conn[1]_reg from x1 to x4 had its leaf
+# routed again, and the leaf's far flops went from 40.7 to 61.9 ps of clock slew at TT
+# against the 60 ps limit. With the setting, registers and macros are held for the setup
+# repair, which then sizes and buffers their fan-out instead; in a trial on r23's routed
+# database the repair reached the same estimated worst slack (+5.9 ps). The hold repair
+# buffers ahead of register inputs and takes them free again. At 0 (A0's) the repair may
+# size registers as in the released builds.
+set keep_registers [flow_setting ECO_KEEP_REGISTERS 0]
+if {$keep_registers} {
+  set kept_registers [all_registers -cells]
+  set_dont_touch $kept_registers
+  puts "ECO: [llength $kept_registers] registers held in the setup repair"
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+if {$keep_registers} {
+  unset_dont_touch $kept_registers
+}
 repair_timing -hold -hold_margin 5
 
 # Legalize the new and resized cells only
