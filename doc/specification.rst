@@ -841,6 +841,25 @@ Clock entry
 the root buffer where the spine meets the corridor, as in A0. The spine keeps its
 width of 14 um, so the trunk and the root keep their room.
 
+Each SRAM's clock pin hangs on a leaf of the ungated register tree after the tree is
+built, as in A0, and takes 25 fF, as much as 60 flops. In the narrower bands two SRAMs
+of one key-table pair stood nearest to the same leaf, whose BUFx12f then drove 63 fF,
+and the leaf's flops had 64.7 ps of clock slew at TT against the 60 ps limit (run r22).
+The clock-tree stage therefore takes a limit of SRAMs per leaf
+(``CTS_SRAMS_PER_LEAF``): the derivative hangs at most one SRAM on a leaf, taking the
+pairs of SRAM and leaf nearest first, and A0 keeps each SRAM on its nearest leaf.
+
+The ECO stage routes again every net whose cells it changes, a clock leaf among them
+when it resizes a register. In the derivative's trial run r23 one such leaf came back
+from the router with a longer chain, and its far flops went from 40.7 to 61.9 ps of
+clock slew at TT. The derivative's ECO stage therefore holds registers and macros in
+its setup repair (``ECO_KEEP_REGISTERS``), which then works on their fan-out instead,
+and frees them again for hold repair, which buffers ahead of their inputs. A0's ECO
+stage may size registers as released. Held registers leave the repair more buffering
+and cloning, whose new nets it sees without parasitics: in r23 an estimated +5.9 ps came
+out at -4.4 ps once routed. The derivative's repair therefore aims at 25 ps
+(``ECO_SETUP_MARGIN``) where A0's aims at 5.
+
 Build order
 ~~~~~~~~~~~
 

@@ -155,7 +155,13 @@ if {$keep_registers} {
   set_dont_touch $kept_registers
   puts "ECO: [llength $kept_registers] registers held in the setup repair"
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+# The setup margin (ECO_SETUP_MARGIN, 5 ps as in A0) covers what the new nets lose once
+# routed, since the repair sees them without parasitics. With the registers held, the
+# repair buffers and clones more, and in r23 the estimated +5.9 ps came out at -4.4 ps
+# after the route. On r23's routed database a margin of 25 ps reached +25.1 ps estimated
+# with 163 cells resized (121 of them in Vt only) and three cloned.
+set setup_margin [flow_setting ECO_SETUP_MARGIN 5]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 if {$keep_registers} {
   unset_dont_touch $kept_registers
 }
