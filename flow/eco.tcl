@@ -161,16 +161,90 @@ if {$keep_registers} {
 # after the route. On r23's routed database a margin of 25 ps reached +25.1 ps estimated
 # with 163 cells resized (121 of them in Vt only) and three cloned.
 set setup_margin [flow_setting ECO_SETUP_MARGIN 5]
+# Hold the drivers of large nets in the setup repair (ECO_HOLD_FANOUT)
+# A net whose driver is resized loses its wires below and is routed again with every
+# other wire held. In release run r26 the repair upsized place6175 (BUFx10 to BUFx12f),
+# and its net of 73 loads came back from that route with 555 ps of slew at its far pins
+# and a wire delay of 237 ps into u_tracker.t1_older[225]: -64.9 ps at SS after the ECO,
+# where the repair had estimated +25.1. With the setting, each net of more than that many
+# loads keeps its driver and its wires through the setup repair, which then works on the
+# rest of the path. At 0 (A0's) no net is held.
+set hold_fanout [flow_setting ECO_HOLD_FANOUT 0]
+set held_drivers {}
+set held_nets {}
+if {$hold_fanout > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] - 1 <= $hold_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend held_drivers [sta::find_instance [[$iterm getInst] getName]]
+      }
+    }
+    lappend held_nets [sta::find_net [$net getName]]
+  }
+  set_dont_touch $held_drivers
+  set_dont_touch $held_nets
+  puts "ECO: [llength $held_nets] nets of more than $hold_fanout loads held with [llength $held_drivers] drivers in the setup repair"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 if {$keep_registers} {
   unset_dont_touch $kept_registers
 }
+if {$hold_fanout > 0} {
+  unset_dont_touch $held_drivers
+  unset_dont_touch $held_nets
+}
 repair_timing -hold -hold_margin 5
+
+# Keep the wires of cells that changed only their Vt (ECO_KEEP_VT_WIRES)
+# A cell swapped to a master of the same footprint, the same size with every pin and
+# obstruction in the same shapes, stays where it is and its wires still reach its pins, so its nets need no
+# new route. In r26 the repair changed 102 cells in Vt only, and their nets were routed
+# again with the rest. At 0 (A0's) every resized cell is legalized and routed again.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer == "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    lappend shapes [list OBS [expr {$layer == "NULL" ? "" : [$layer getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+set keep_vt_wires [flow_setting ECO_KEEP_VT_WIRES 0]
+set vt_swapped [dict create]
+if {$keep_vt_wires} {
+  set db [ord::get_db]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master == [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[master_shapes [$db findMaster $old_master]] == [master_shapes [$inst getMaster]]} {
+      dict set vt_swapped $name 1
+    }
+  }
+  puts "ECO: [dict size $vt_swapped] cells changed in Vt only keep their place and wires"
+}
 
 # Legalize the new and resized cells only
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]} {
+  if {[dict exists $vt_swapped $name] || ([dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName])} {
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -200,6 +274,9 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[lindex [dict get $before $name] 0] != [[$inst getMaster] getName]} {
     incr resized
+    if {[dict exists $vt_swapped $name] && [lrange [dict get $before $name] 1 2] == [$inst getLocation]} {
+      continue
+    }
   } elseif {[lrange [dict get $before $name] 1 2] != [$inst getLocation]} {
     incr moved
   } else {
