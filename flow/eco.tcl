@@ -200,7 +200,8 @@ repair_timing -hold -hold_margin 5
 
 # Keep the wires of cells that changed only their Vt (ECO_KEEP_VT_WIRES)
 # A cell swapped to a master of the same footprint, the same size with every pin and
-# obstruction in the same shapes, stays where it is and its wires still reach its pins, so its nets need no
+# every obstruction on a metal or via layer in the same shapes (the Vt implant layers
+# differ), stays where it is and its wires still reach its pins, so its nets need no
 # new route. In r26 the repair changed 102 cells in Vt only, and their nets were routed
 # again with the rest. At 0 (A0's) every resized cell is legalized and routed again.
 proc master_shapes {master} {
@@ -208,18 +209,21 @@ proc master_shapes {master} {
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        lappend shapes [list [$mterm getName] [expr {$layer == "NULL" ? "" : [$layer getName]}] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend shapes [list [$mterm getName] {*}[metal_box $box]]
       }
     }
   }
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
-    lappend shapes [list OBS [expr {$layer == "NULL" ? "" : [$layer getName]}] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$layer != "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS {*}[metal_box $box]]
+    }
   }
   return [lsort $shapes]
+}
+proc metal_box {box} {
+  set layer [$box getTechLayer]
+  return [list [expr {$layer == "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set keep_vt_wires [flow_setting ECO_KEEP_VT_WIRES 0]
 set vt_swapped [dict create]
