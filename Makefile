@@ -453,7 +453,7 @@ ir-breakdown-fault:
 # height, a core of 4,483 sites (242.082 um) and A0's band split (specification, section
 # "Compact derivative"). Its settings are passed to every layout stage; A0 has none.
 COMPACT_DIR ?= build/$(DESIGN)_compact
-COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27 PDN_CHANNEL_STRAPS=1 CTS_SRAMS_PER_LEAF=1 ECO_KEEP_REGISTERS=1 ECO_SETUP_MARGIN=25 ECO_HOLD_FANOUT=32 ECO_KEEP_VT_WIRES=1
+COMPACT_SETTINGS := FLOORPLAN_CORE_WIDTH=242.082 FLOORPLAN_BAND_SPLIT=40:47 FLOORPLAN_UTILIZATION=0.625 FLOORPLAN_ASPECT=1.27 PDN_CHANNEL_STRAPS=1 CTS_SRAMS_PER_LEAF=1 ECO_KEEP_REGISTERS=1 ECO_SETUP_MARGIN=25 ECO_HOLD_FANOUT=32 ECO_KEEP_VT_WIRES=1 ECO_SETUP_SIZING_ONLY=1
 
 .PHONY: compact-rtl compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final compact-gds handoff-compact signoff-compact check-floorplan-compact check-floorplan-compact-fault spare-map-compact
 

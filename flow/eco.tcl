@@ -188,7 +188,18 @@ if {$hold_fanout > 0} {
   set_dont_touch $held_nets
   puts "ECO: [llength $held_nets] nets of more than $hold_fanout loads held with [llength $held_drivers] drivers in the setup repair"
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+# Size cells only in the setup repair (ECO_SETUP_SIZING_ONLY)
+# A clone or a buffer makes a net that the repair sees without parasitics, since only
+# the routed nets were extracted. In trial r27 the repair cloned place5647 and placed
+# clone15369 beside its loads, 128 um from the driver; the new net had 150 ps of wire
+# delay once routed, and the estimated +25.1 ps came out at -1.4 ps. With the setting the
+# repair sizes cells and swaps their Vt only, and removes no buffer. At 0 (A0's) it may
+# also buffer, clone and remove buffers, as in the released builds.
+set repair_options {}
+if {[flow_setting ECO_SETUP_SIZING_ONLY 0]} {
+  set repair_options {-skip_gate_cloning -skip_buffering -skip_buffer_removal}
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap {*}$repair_options
 if {$keep_registers} {
   unset_dont_touch $kept_registers
 }
