@@ -860,6 +860,19 @@ and cloning, whose new nets it sees without parasitics: in r23 an estimated +5.9
 out at -4.4 ps once routed. The derivative's repair therefore aims at 25 ps
 (``ECO_SETUP_MARGIN``) where A0's aims at 5.
 
+The stage routes its changed nets with every other wire held, and in the narrower die a
+net routed again that way can come back much longer than before. In release run r26 the
+repair upsized the driver of a 73-load net, and the net's new route gave 555 ps of slew
+at its far loads and -64.9 ps of setup at SS; in trial run r27 a clone placed beside its
+loads, 128 um from its driver, gave its new input net 150 ps of wire delay that the
+repair, which sees new nets without parasitics, did not see (-1.4 ps). The derivative's
+ECO stage therefore also holds the drivers and wires of nets with more than 32 loads in
+the setup repair (``ECO_HOLD_FANOUT``), lets the setup repair only size cells and swap
+their Vt, with no buffer, clone or buffer removal (``ECO_SETUP_SIZING_ONLY``), and keeps
+in place, with their wires, the cells that changed their Vt only, whose pins and metal
+obstructions are those of the old master (``ECO_KEEP_VT_WIRES``). A0's ECO stage keeps
+its released behaviour under the defaults of all five settings.
+
 Build order
 ~~~~~~~~~~~
 

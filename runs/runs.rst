@@ -36,10 +36,17 @@ r19   afff93f  A0, respins     +5.8      0         +1.0 FF    0         0      7
 r20   1170bf6  compact, GRT    +0.1 *    0 *       +10.0 FF   0         n/a    n/a         r20_compact_first_layout.rst
 r21   fbca5bb  compact, route  -0.4 *    -0.4 *    +10.0 FF   0         0      n/a         r21_compact_grid_and_slew.rst
 r22   1670a5e  four builds     +5.1      0         +1.2 FF    0         0      7,707       r22_release.rst
+r23   78631c7  compact, ECO    +3.9      0         +5.4 FF    0         0      n/a         r23_compact_clock_slew.rst
+r24   43b824e  stopped         n/a       n/a       n/a        n/a       n/a    n/a         r24_r25_stopped_runs.rst
+r25   95564c7  cut off         n/a       n/a       n/a        n/a       n/a    n/a         r24_r25_stopped_runs.rst
+r26   61207f3  four builds     -64.9     -447.3    +5.3 FF    0         0      7,719       r26_release.rst
+r27   47fa0c0  compact, ECO    -1.4      -1.4      +5.7 FF    0         0      n/a         r27_compact_eco_trial.rst
+r28   10b55b9  compact, sign-  +20.0     0         +5.5 FF    0         0      7,718       r28_compact_signoff.rst
+               off
 ====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
 
-Rows r20 to r22 are the compact derivative, and r22's figures are the derivative's;
-its A0, liberal build and A1 equal r19's. Three records sit beside the runs:
+Rows r20 to r28 are the compact derivative, and r22's and r26's figures are the
+derivative's; their A0, liberal build and A1 equal r19's. Three records sit beside the runs:
 ``ir_breakdown_r13.rst`` splits the static drop of r13's sign-off by layer,
 ``a1_trial.rst`` records the respin scripts on r13's routed database, and
 ``eco_held_route_trial.rst`` the ECO stage with held wiring on r19's A0.

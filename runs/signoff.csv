@@ -31,19 +31,19 @@ autoharp_nat_a1,timed_endpoints,40169
 autoharp_nat_a1,wire_length_um,573697
 autoharp_nat_compact,bench_latency_cycles,13
 autoharp_nat_compact,bench_mpps,600.2
-autoharp_nat_compact,cell_area_um2,7706.87
+autoharp_nat_compact,cell_area_um2,7718.46
 autoharp_nat_compact,core_area_um2,46080.3
 autoharp_nat_compact,die_area_um2,47967.1
 autoharp_nat_compact,excepted_endpoints,3540
 autoharp_nat_compact,exceptions,13
-autoharp_nat_compact,hold_slack_ns,0.00125
+autoharp_nat_compact,hold_slack_ns,0.005488
 autoharp_nat_compact,max_delays_ns,0.833
 autoharp_nat_compact,period_ns,0.833
-autoharp_nat_compact,power_mw,88.5209
-autoharp_nat_compact,setup_slack_ns,0.005105
+autoharp_nat_compact,power_mw,88.4993
+autoharp_nat_compact,setup_slack_ns,0.020013
 autoharp_nat_compact,synth_cells,42753
 autoharp_nat_compact,timed_endpoints,40225
-autoharp_nat_compact,wire_length_um,567526
+autoharp_nat_compact,wire_length_um,566230
 autoharp_nat_liberal,bench_latency_cycles,13
 autoharp_nat_liberal,bench_mpps,600.2
 autoharp_nat_liberal,cell_area_um2,7677.24
