@@ -280,9 +280,9 @@ that covers each finding and what it gave.
        The TIME_WAIT change stays out, and the spare clusters and the 120 ps loop
        reserve are kept for it.
      - the bench of the patched copy with its liberal runs, coverage and mutants,
-       which pass in the derivative's sign-off in run r22, and the tracker loop margin
-       of at least 120 ps (own check). The whole sign-off of r22 fails on the
-       clock-pin slew alone, which stays open.
+       which pass in the derivative's sign-off in runs r22 and r28, and the tracker
+       loop margin of at least 120 ps (own check, 143.9 ps in r28). The whole
+       sign-off passes in r28 (SIGNOFF PASS, 28 passed).
    * - R20
      - Once the derivative is part of ``make signoff``, ``make -j 2`` would start its
        layout beside A0's. A detailed route peaks near 29 GB and the ECO stage's near
@@ -303,7 +303,7 @@ that covers each finding and what it gave.
      - The core is 242.082 um (4,483 sites) and the die 246.402 x 194.670 um, or
        47,967 um\ :sup:`2`. The goal is at most 47,973 um\ :sup:`2`.
      - sign-off goal ``die_area_um2`` of the derivative: 47,967 um\ :sup:`2` in run
-       r22, which passes.
+       r22 and r28, which passes.
    * - R22
      - The derivative draws A0's power from a smaller area, and wider rails would
        block M2 tracks.

@@ -414,8 +414,8 @@ constraints is one of the derivative's own checks.
 The SRAM model is typical only, so the figures that rest on it are estimates, as in
 Known limitations below. These are the SRAM arcs of the SS and FF views, which are
 derated from the typical view, and the SRAM power in the drop analysis. The
-derivative's measured figures and its sign-off verdict are given with its run, and
-until it is signed off its views are preliminary.
+derivative's measured figures and its sign-off verdict are given with its run in the
+README; it is signed off in run r28 at commit 10b55b9.
 
 Known limitations
 -----------------

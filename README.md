@@ -44,9 +44,12 @@ carries no tags.
 |---|---|---|---|---|
 | 1.0 | afff93f | r19 (`runs/r19_release.rst`) | A0 SIGNOFF PASS (28 passed, own checks 10 of 10), liberal SIGNOFF PASS (29 passed, own checks 8 of 8), A1 SIGNOFF PASS (29 passed, own checks 8 of 8) | first release, A0 and both metal-only respins |
 | 1.1 candidate, not released | 1670a5e | r22 (`runs/r22_release.rst`) | A0, liberal and A1 SIGNOFF PASS (28, 29, 29 passed; own checks 10, 8, 8), each final layout equal to r19's; compact derivative SIGNOFF FAIL on `clocks` only (27 passed; clock-pin slew 64.7 ps against 60) | compact derivative added; released builds unchanged |
+| 1.1 candidate, not released | 10b55b9 | r26 (`runs/r26_release.rst`, one `make signoff` at 61207f3) and r28 (`runs/r28_compact_signoff.rst`) | A0, liberal and A1 SIGNOFF PASS in r26 (28, 29, 29 passed; own checks 10, 8, 8); compact derivative SIGNOFF PASS in r28 (28 passed; own checks 10 of 10), its ECO stage and later redone at 10b55b9 on r26's routed database | derivative's clock tree (one SRAM per leaf) and ECO settings; A0's final layout at 10b55b9 equal to r26's |
 
-Release 1.1 needs the derivative signed off as well, so it is not made yet; row 1.1
-above is the candidate run. To rebuild a release, check out its commit with `git checkout afff93f` (or
+Every build of row 1.1 at 10b55b9 is signed off, but not by one `make signoff` from an
+empty build folder at that commit: the derivative's stages through detailed route come
+from r26 at 61207f3, and the flow changed after it in the ECO stage only. Release 1.1
+waits for that one run (about 3 h 40 min). To rebuild a release, check out its commit with `git checkout afff93f` (or
 `git worktree add ../autoharp-1.0 afff93f` to keep your working tree) and run
 `make signoff` from an empty build folder. The release build was repeated from a
 clean checkout of commit 43f3475 with an empty build folder. In 2 h 31 min it gave
@@ -99,32 +102,39 @@ layout stage or of a sign-off configuration has changed since afff93f.
 
 `autoharp_nat_compact` is the A0 RTL with the liberal window mode, synthesized as a new
 netlist and laid out in A0's height with a core of 4,483 sites (specification, section
-Compact derivative). The picture shows its final block of run r22 without filler
+Compact derivative). The picture shows its final block of run r28 without filler
 cells: the bands on either side are 17.6 and 20.7 um wide, and the logic that left them
-fills the corridor, the channels and the spine. Every figure below comes from the
-release run r22 at commit 1670a5e (`runs/r22_release.rst`); commits after it change
-records, documents and scripts outside `make signoff` only. The derivative is not
-signed off: sign-off fails on the clock-pin slew alone.
+fills the corridor, the channels and the spine. The derivative is signed off: SIGNOFF
+PASS (28 passed) and 10 of 10 own checks in run r28 at commit 10b55b9
+(`runs/r28_compact_signoff.rst`), which redid its ECO stage and every stage after it on
+the routed database of release run r26 (one `make signoff` at 61207f3 from an empty
+build folder, `runs/r26_release.rst`). Every figure below comes from r28.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Die area | at most 47,973 um2, 15% under A0 | 246.402 x 194.670 um, 47,967 um2 (15.0% under A0's 56,440); core 242.082 x 190.350 um | sign-off `goals`, r22 | met |
-| Starting utilization | about 62.5%, aspect 1.27:1 | 62.57% at the floorplan, 1.272; 66.1% final | floorplan check, sign-off, r22 | met |
-| Core clock, setup | 833 ps, every corner, both modes | func +5.1 / +166.5 / +227.2 ps (SS / TT / FF); scan_shift +12.6 / +235.2 / +340.4 ps | sign-off `slack`, r22 | met |
-| Hold | 8 ps uncertainty, both modes | +17.5 / +10.4 / +1.2 ps (SS / TT / FF) in both modes | sign-off `slack`, r22 | met |
-| Tracker loop margin | 120 ps at SS | 125.3 ps into `u_tracker.t2_checks[7]_reg` | `scripts/loop_margin.tcl`, r22 | met |
-| Static IR drop | 2% per rail, 4 mW per SRAM | 0.77% on VDD (5.40 mV), 0.79% on VSS (5.56 mV), under clock leaf buffers in the corridor; rails 2.2 and 2.7 mV where A0's were 8.5 and 8.9 (`runs/r21_compact_grid_and_slew.rst`) | sign-off `ir`, r22 | met |
-| Slew | Liberty limits (320 ps) | no pin over; worst 290.1 ps at SS (`_68147_/B`), 29.9 ps to spare | sign-off `electrical`, r22 | met |
-| Clock-pin slew | 60 ps at TT | 64.7 ps at `u_ctrl.u_engine.path_way_q[3]_reg/CLK`, 10 of 8,848 pins over | sign-off `clocks`, r22 | not met |
-| Port skew | 41.7 ps from the mean | 30.1 ps at SS, 0 of 543 port registers over | sign-off `clocks`, r22 | met |
-| Routing and DRC | no violation or marker beyond a stock block's | 0 router violations, 567,526 um of wire; no DRC marker beyond a stock block's | sign-off `routing`, `drc`, r22 | met |
-| ECO stage | tens of cells, routed in minutes | 34 added, 26 resized, 160 nets; one detailed route of 14 min 56 s at 12 threads over the whole die | `flow/eco.tcl`, r22 | size met, time open |
-| Placed cells | about 50,000 | 46,115 placed, 53,202 final, 7,706.9 um2 | sign-off, r22 | on target |
-| Spare cells | 2% of instances, a flop and four gates per 25 um square, cluster flops on ungated leaves | 1,158 spares (114 flops), 2.51%; no 25 um square without a flop and four gates; tracker and control clusters with their flops on ungated leaves | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r22 | met |
-| SLVT share | at most 28% of cells | 0.23% | `scripts/slvt_share.tcl`, r22 | met |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.4% of lines, 99.3% of branches; 93.3% and 100% of the mutants, on the patched RTL | sign-off `coverage`, `mutants`, r22 | met |
-| Power | reported at the workload | 88.5 mW at TT | sign-off `power`, r22 | reported |
-| Own checks | all pass | 10 of 10 passed (floorplan on its own targets, loop margin, spares, scan shift through every chain, latency, hand-off constraints and timing among them); both fault cases of its floorplan check fail as they must | `scripts/run_own_checks.sh`, r22 | met |
+| Die area | at most 47,973 um2, 15% under A0 | 246.402 x 194.670 um, 47,967 um2 (15.0% under A0's 56,440); core 242.082 x 190.350 um | sign-off `goals`, r28 | met |
+| Starting utilization | about 62.5%, aspect 1.27:1 | 62.57% at the floorplan, 1.272; 66.1% final | floorplan check, sign-off, r28 | met |
+| Core clock, setup | 833 ps, every corner, both modes | func +20.0 / +167.8 / +230.3 ps (SS / TT / FF); scan_shift +20.0 / +243.0 / +356.1 ps | sign-off `slack`, r28 | met |
+| Hold | 8 ps uncertainty, both modes | +16.7 / +12.0 / +5.5 ps (SS / TT / FF) in both modes | sign-off `slack`, r28 | met |
+| Tracker loop margin | 120 ps at SS | 143.9 ps into `u_tracker.t2_checks[7]_reg` | `scripts/loop_margin.tcl`, r28 | met |
+| Static IR drop | 2% per rail, 4 mW per SRAM | 0.77% on VDD (5.42 mV), 0.80% on VSS (5.58 mV); breakdown by layer before and after the channel straps in `runs/r21_compact_grid_and_slew.rst` | sign-off `ir`, r28 | met |
+| Slew | Liberty limits (320 ps) | no pin over; worst 291.5 ps at SS (`_67918_/B`), 28.5 ps to spare | sign-off `electrical`, r28 | met |
+| Clock-pin slew | 60 ps at TT | 46.4 ps (64.7 ps in r22) | sign-off `clocks`, r28 | met |
+| Port skew | 41.7 ps from the mean | 31.5 ps; own check 29.0 ps at SS, 0 of 544 port registers over | sign-off `clocks`, own checks, r28 | met |
+| Routing and DRC | no violation or marker beyond a stock block's | 0 router violations, 566,230 um of wire; no DRC marker beyond a stock block's | sign-off `routing`, `drc`, r28 | met |
+| ECO stage | tens of cells, routed in minutes | 10 added, 157 resized (120 in Vt only, kept with their wires), 123 nets; one detailed route of 14 min 29 s at 12 threads, peak 27.9 GB | `flow/eco.tcl`, r28 | size met, time open |
+| Placed cells | about 50,000 | 46,115 placed, 53,313 final, 7,718.5 um2 | sign-off, r28 | on target |
+| Spare cells | 2% of instances, a flop and four gates per 25 um square, cluster flops on ungated leaves | 1,158 spares (114 flops), 2.51%; no 25 um square without a flop and four gates; tracker and control clusters with their flops on ungated leaves | `scripts/spare_density.tcl`, `scripts/clock_report.tcl`, r28 | met |
+| SLVT share | at most 28% of cells | 0.23% (placed database) | `scripts/slvt_share.tcl`, r28 | met |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 99.4% of lines, 99.3% of branches; 96.7% and 100% of the mutants, on the patched RTL | sign-off `coverage`, `mutants`, r28 | met |
+| Power | reported at the workload | 88.5 mW at TT | sign-off `power`, r28 | reported |
+| Own checks | all pass | 10 of 10 passed; both fault cases of its floorplan check fail as they must | `scripts/run_own_checks.sh`, r28 | met |
+
+The derivative's flow settings (`COMPACT_SETTINGS`) hang at most one SRAM on a clock
+leaf, and its ECO stage holds registers and the drivers of nets with more than 32 loads
+in the setup repair, repairs setup by sizing and Vt swaps only with a 25 ps margin, and
+keeps Vt-only swaps in place with their wires. Each setting defaults to A0's behaviour,
+and A0's ECO stage at 10b55b9 gave a final layout equal to r26's.
 
 ## What is closed and what is open
 
@@ -144,20 +154,23 @@ empty build folder that signs off all three builds (r19, release 1.0 at commit a
 The compact derivative: its build in `make signoff`, after the released builds' routing
 stages; its floorplan, outline and floorplan check with fault cases (also in CI); the
 channel-edge M5 straps and the drop (0.79%); placement, clock tree, global and detailed
-routing to zero violations, the ECO stage, setup, hold, slew with 29.9 ps to spare,
-port skew, routing, DRC and LVS in r22. The release run r22 rebuilt A0, the liberal
-build and A1 from an empty folder with the derivative's settings in the flow, and each
-final layout equals r19's.
+routing to zero violations, the ECO stage, and its whole sign-off: SIGNOFF PASS with
+every own check in r28 (clock-pin slew 46.4 ps, setup +20.0 ps, hold +5.5 ps). The
+release runs r22 and r26 rebuilt A0, the liberal build and A1 from an empty folder with
+the derivative's settings in the flow; r22's final layouts equal r19's, r26's A0 has
+r19's figures to the last digit, and A0's ECO stage at 10b55b9 gives r26's layout.
 
 Open:
 
-- The compact derivative fails sign-off on the clock-pin slew: 64.7 ps at TT against
-  60 ps on `u_ctrl.u_engine.path_way_q[3]_reg/CLK`, 10 of 8,848 pins (r22,
-  `signoff/pending`). The ECO stage repairs no clock slew, and A0's tree met it with
-  58.4 ps. Release 1.1 waits for this repair and a new release run.
+- Release 1.1: no single `make signoff` from an empty build folder at 10b55b9 has
+  been run. The derivative's sign-off (r28) rests on r26's stages through detailed
+  route at 61207f3 and its own ECO stage and later at 10b55b9.
+- r19's and r22's final layouts were lost with the earlier build machine, so r26's
+  layouts were compared with r19's only through the sign-off figures and
+  `runs/signoff.csv`, which came out byte for byte unchanged for the released builds.
 - The ECO stage's detailed route took 17 min 43 s at 12 threads in r19 (CPU 2 h 42
-  min; 1 h 00 min in r17 on the earlier machine) and 14 min 56 s for the derivative in
-  r22, because its first passes cover the whole die (`signoff/pending`, row
+  min; 1 h 00 min in r17 on the earlier machine) and 14 min 29 s for the derivative in
+  r28 (123 nets), because its first passes cover the whole die (`signoff/pending`, row
   `eco_routing`). A trial of the respin scripts' held-wiring route in the stage routed
   r19's 211 nets to zero router violations at half the memory, but left 31
   corner-spacing markers and took 19 minutes at 4 threads
@@ -168,7 +181,7 @@ Open:
   repair with GRT-0229 (`signoff/pending`, row `grt_slew_margin`, r21), so both builds
   repair at 10% once and leave the rest to the ECO stage.
 - `make signoff THREADS=12 SIGNOFF_JOBS=2` peaked at 45.2 GB of the machine's 47 GB in
-  r22, while A0's sign-off ran beside the liberal ECO script.
+  r22 and 39.3 GB in r26, while A0's sign-off ran beside the liberal ECO script.
 - A0's slew is met with 1.9 ps to spare (`delay_data[671]_reg/D`, 318.1 ps at SS), a
   pin that read 270 ps at global route. The ECO's `repair_design` does not see it with
   its 10% margin on the routed database. On A0's routed database 21 pins were over the
@@ -208,8 +221,8 @@ coverage, mutants), the flow through placement, `signoff run --early` on the pla
 database, the floorplan check with its fault case, the compact derivative's flow
 through placement with its floorplan check and fault cases, the fault case of the
 hand-off constraint check and the cases of the respin ECO's rule-check reading
-(`make eco-check-cases`, below), and prints a pass and fail count. It took 19 min 18 s
-at 8 threads in a clean clone of 1670a5e, beside a detailed route. The flow alone is
+(`make eco-check-cases`, below), and prints a pass and fail count. It took 20 min 16 s
+at 8 threads in a clean clone of 61207f3 with an empty HOME, beside the first stages of release run r26. The flow alone is
 `make synth`, `make floorplan`, `make pdn` and `make place`. A stage is redone only when the content of its inputs changes.
 `make model` runs the Murphi models (outside CI). `make signoff` builds A0, the
 liberal build, A1 and the compact derivative to GDS, spare map and hand-off views, and
@@ -242,8 +255,8 @@ The block is one flat level, so no flat-timing script across a hierarchy is
 needed. `NUM_WAYS` (3 or 4, default 4) sets the way count.
 
 The compact derivative is built by the same stages with its own settings
-(`COMPACT_SETTINGS` in the Makefile: the core width, band split, floorplan targets and
-channel straps), which the flow scripts read with `flow_setting` and which default to
+(`COMPACT_SETTINGS` in the Makefile: the core width, band split, floorplan targets,
+channel straps, SRAMs per clock leaf and the ECO stage's repair settings), which the flow scripts read with `flow_setting` and which default to
 A0's values. `make compact-rtl` writes its patched sources to
 `build/autoharp_nat_compact/src`, and `make compact-synth`, `compact-place`,
 `compact-grt`, `compact-route`, `compact-final` and `compact-gds` run its stages.
