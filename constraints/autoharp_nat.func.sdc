@@ -45,8 +45,9 @@ set_output_delay {*}$fabric_clock -min 0 $fabric_outputs
 
 # Core reset
 # rst_core_n is asserted without a clock and released through the two-stage
-# synchronizer in nat_reset_sync. Bound its wire to one core period, so that
-# the synchronizer flops and the ready flop see it in the same cycle.
+# synchronizer in nat_reset_sync, whose second stage also drives core_ready and
+# core_up. Bound its wire to one core period, so that both synchronizer flops
+# see it in the same cycle.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_core_n]
 # Drop removal and hold on rst_core_n, since the synchronizer absorbs a
 # release close to a clock edge.

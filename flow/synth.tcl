@@ -32,9 +32,12 @@ read_slang --top $design_top -G NUM_WAYS=$num_ways {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top $design_top
 
 # Keep every synchronizer flop
-# Only the synchronizers have an asynchronous reset. Without the mark, opt
-# merges the ready flop of nat_reset_sync into its second stage. Mapping to
-# gates drops the mark, so it is set again once these flops are single bits.
+# Only the two flops of the reset synchronizer in nat_reset_sync have an
+# asynchronous reset, and its second stage also drives core_ready and core_up.
+# The mark keeps opt and the mapping steps from merging, removing or rebuilding
+# either stage, so that the netlist holds both stages as the RTL writes them.
+# Mapping to gates drops the mark, so it is set again once these flops are
+# single bits.
 set async_flops {t:$adff t:$adffe t:$aldff t:$aldffe t:$dffsr t:$dffsre}
 setattr -set keep 1 {*}$async_flops
 synth -top $design_top -flatten -noabc -run :fine
