@@ -37,7 +37,7 @@ Port                      Dir    Width  Clock       Function
 ``ahb_hprot``             in     4      clk_fabric  ignored
 ``ahb_hwdata``            in     32     clk_fabric  write data
 ``ahb_hready``            in     1      clk_fabric  bus ready
-``ahb_hreadyout``         out    1      clk_fabric  slave ready
+``ahb_hreadyout``         out    1      clk_fabric  slave ready; high except while a transfer waits for the core
 ``ahb_hresp``             out    1      clk_fabric  ERROR when high
 ``ahb_hrdata``            out    32     clk_fabric  read data
 ``scan_en``               in     1                  scan shift enable, 0 in functional mode
@@ -219,8 +219,9 @@ Column     Bits      Field
 3          511:485   reserved, 0
 =========  ========  ==================================
 
-Direction 0 is the direction of the connection's originator. A direction is learned
-when its maximum window is not 0.
+Firmware writes the reserved bits as 0; other values are kept as written. Direction 0
+is the direction of the connection's originator. A direction is learned when its
+maximum window is not 0.
 
 TCP tracking
 ------------
@@ -278,7 +279,8 @@ responder is learned from its next packet.
 Window step
 ~~~~~~~~~~~
 
-For the packet, with ``len`` its payload length:
+For the packet, with ``len`` its payload length (SYN and SYNACK name the event, so a
+segment with RST and SYN is handled as RST):
 
 * ``end = seq + len + SYN + FIN``
 * ``ack_o = ack - delta[r]``, the acknowledgement in the receiver's original numbering
@@ -288,8 +290,9 @@ For the packet, with ``len`` its payload length:
 
 If *s* is not learned, it is learned from the packet: ``s.end = end``,
 ``s.maxwin = win1``, and ``s.maxend = end`` on a SYN or SYNACK or ``end + win1``
-otherwise. On a SYN or SYNACK with the window-scale option, ``s.scale`` becomes the
-option's shift, limited to 14, and ``s.scale_known`` becomes 1.
+otherwise. When *s* is learned from a SYN or SYNACK with the window-scale option,
+``s.scale`` becomes the option's shift, limited to 14, and ``s.scale_known`` becomes 1.
+``s.scale`` and ``s.scale_known`` change at no other time.
 
 The packet is in window when each check that applies passes:
 
@@ -309,7 +312,7 @@ packet sets the state from the table and then:
 * ``s.maxwin = max(s.maxwin, win)``, unsigned;
 * ``s.end = end`` when ``s.end <= end``;
 * when ACK is set, ``r.maxend = ack_o + win1`` when ``r.maxend <= ack_o + win1``;
-* the last-seen time becomes ``TIME``.
+* the last-seen time becomes the ``TIME`` of the cycle in which beat 0 arrived.
 
 Learning happens before these updates and is kept only when the packet is
 forwarded.
@@ -325,11 +328,11 @@ outside the map reads 0 and ignores writes. Reserved bits read 0.
 Offset  Name              Type  Reset        Function
 ======  ================  ====  ===========  =========================================
 0x000   CTRL              RW    0x0000_0001  bit 0 LOOKUP_EN; bit 2 is kept free for a liberal window mode
-0x004   STATUS            RO    0x0000_0001  bit 0 CLEAR_BUSY, bit 1 ENGINE_BUSY
+0x004   STATUS            RO    0x0000_0001  bit 0 CLEAR_BUSY, bit 1 ENGINE_BUSY (equal to CMD_STATUS.BUSY)
 0x008   TIME_DIV          RW    0x0000_FFFF  bits 15:0, prescaler limit of TIME
 0x00C   TIME              RO    0            bits 15:0, coarse time
 0x010   CMD               RW    0            bits 2:0 opcode; a write starts a command
-0x014   CMD_STATUS        RO    0            bit 0 BUSY, bits 7:4 result of the last command
+0x014   CMD_STATUS        RO    0            bit 0 BUSY, bits 7:4 result of the last command (of the previous one until the running one ends)
 0x018   CONN              RW    0            bits 8:0 connection index
 0x020   KEY0_SRC          RW    0            key 0 source address
 0x024   KEY0_DST          RW    0            key 0 destination address
@@ -344,8 +347,9 @@ Offset  Name              Type  Reset        Function
 0x084   DROP_STATE_CNT    RW    0            DROP_STATE packets, saturating; a write clears it
 ======  ================  ====  ===========  =========================================
 
-TIME counts up by one whenever its prescaler, which counts cycles from 0, has reached
-TIME_DIV and returns to 0. Both clear on a core reset.
+TIME has a prescaler that counts cycles from 0. In each cycle in which the prescaler
+is at least TIME_DIV, TIME counts up by one and the prescaler returns to 0. Both
+clear on a core reset.
 
 While CMD_STATUS.BUSY is set, writes to CMD, CONN, KEY0, KEY1 and REC are ignored.
 
@@ -358,7 +362,7 @@ polls CMD_STATUS until BUSY is clear. No AHB transfer waits for a memory.
 ======  ============  ================================================================
 Code    Command       Action
 ======  ============  ================================================================
-1       INSERT        installs connection CONN with keys KEY0 (direction 0) and KEY1 (direction 1)
+1       INSERT        installs connection CONN with keys KEY0 (direction 0) and KEY1 (direction 1); CONN must not be in use (DELETE it first), and KEY0 and KEY1 must differ
 2       DELETE        removes KEY0 and KEY1 and drops a pending seed of CONN
 3       RECORD_READ   copies the record of CONN into REC0 to REC15
 4       RECORD_WRITE  writes REC0 to REC7 into columns 0 and 1 of CONN
@@ -383,9 +387,11 @@ INSERT
 INSERT writes REC0 to REC7 into columns 0 and 1 of CONN and keeps REC8 to REC15 as
 the connection's tracker seed. The seed is used by the connection's first packets
 until it is written into columns 2 and 3, on a memory cycle that no packet takes, or
-until a packet's own result replaces it. Only one seed is pending at a time. An
-INSERT that finds a seed still pending waits for it, and ends with BUSY after 4096
-cycles.
+until a packet's own result replaces it. Only one seed is pending at a time. It is
+released by the connection's first packet, by a memory cycle of its row (the
+connections with equal bit 8 of CONN) that no packet takes, or by a DELETE of the
+connection. An INSERT that finds a seed still pending waits for it, and ends with
+BUSY after 4096 cycles.
 
 For a connection opened by a SYN that went to the slow path, the seed holds state
 SYN_SENT, direction 0 learned from that SYN (its end, maximum end, window, scale and
@@ -393,10 +399,11 @@ scale known) and direction 1 not learned. For a connection picked up in mid-stre
 it holds state ESTABLISHED with neither direction learned.
 
 Each key is placed by cuckoo hashing in a table of ``NUM_WAYS`` ways of 512 slots.
-Way *w* of key *k* is slot ``h_w(k)``. Let ``v`` be the 108-bit vector of three
-zero bits, the tunnel flag and the key, cut into twelve 9-bit chunks ``c_i`` (chunk
-0 is bits 8:0). Then ``h_w(k)`` is the XOR over *i* of ``c_i`` rotated left within
-9 bits by ``(w*i + w) mod 9``.
+Way *w* of key *k* is slot ``h_w(k)``. Let ``v`` be the 108-bit vector
+``{3'b000, tunnel flag, key}``, with the key in bits 103:0 and the tunnel flag in
+bit 104, cut into twelve 9-bit chunks ``c_i`` (chunk 0 is bits 8:0).
+Then ``h_w(k)`` is the XOR over *i* of ``c_i`` rotated left within 9 bits by
+``(w*i + w) mod 9``.
 
 To place an entry E:
 
@@ -440,7 +447,7 @@ two packets of one connection, any spacing      the later one sees the earlier o
 a packet and an INSERT of its keys              a packet whose beat 0 arrives after BUSY clears is a hit; one during the command may hit or miss (free); a hit uses the seed
 a packet and a DELETE of its keys               a packet whose beat 0 arrives after BUSY clears is a miss; one during the command may hit or miss (free)
 a packet and a RECORD_WRITE of its record       a packet arriving after BUSY clears uses the new columns; one during the command may use either (free)
-RECORD_READ and packets of that connection      the result includes every packet that left the block before the command was written; packets in flight may or may not be included (free)
+RECORD_READ and packets of that connection      the result includes every packet that left the block before the command was written; packets in the block during the command, or arriving before BUSY clears, may or may not be included (free)
 an engine command and line-rate traffic         packets are never delayed; the engine uses free memory cycles and may end with BUSY
 two AHB transfers                               performed in bus order
 an AHB transfer and a core reset                ERROR response, or performed before the reset; never performed after it
@@ -467,7 +474,8 @@ the outcome: a header whose beat 0 is on ``hdr_in`` in a cycle in which
 
 After the release the key table is cleared. A packet whose beat 0 arrives in the first
 256 cycles with ``core_ready`` high is a MISS, and STATUS.CLEAR_BUSY is set until the
-clear ends. Engine commands written during the clear start when it ends. The fabric
+clear ends. Engine commands written during the clear start when it ends, and an
+unknown opcode written then ends with BAD when the clear ends. The fabric
 side stops answering ERROR at most 4 ``clk_fabric`` cycles after ``core_ready`` rises.
 Counters, TIME and the registers return to their reset values. The record memory is
 not cleared, and its contents are never used before an INSERT has written them.

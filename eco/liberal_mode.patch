@@ -13,7 +13,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  3      DROP_STATE       TCP flags not allowed in the connection's state; header unchanged
  =====  ===============  ===========================================================
  
-@@ -314,6 +314,28 @@
+@@ -317,6 +317,31 @@
  Learning happens before these updates and is kept only when the packet is
  forwarded.
  
@@ -32,39 +32,42 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +in ESTABLISHED and judge every later packet against windows that the endpoints have
 +left behind, and DROP_WINDOW_CNT would count each of them. The windows follow the
 +forwarded data for the same reason. Once the peer acknowledges a segment that jumped
-+ahead of the window, the connection is back in window and no longer counted. The
-+window fields only move forward, so a forwarded segment far behind the window changes
-+only the state and the last-seen time.
++ahead of the window, the connection is back in window and no longer counted. A
++forwarded segment that the receiver discards, such as one injected far ahead of the
++window, still moves the sender's end, so the connection's later packets fail the
++window checks and are counted, and are dropped once LIBERAL is cleared, until
++firmware installs the connection again. A forwarded segment far behind the window
++leaves the sender's end where it is.
 +
 +Note that in liberal mode the window checks no longer stop an injected RST. The bit
-+exists from the A1 revision. In A0, bit 2 of CTRL reads 0 and ignores writes.
++exists in the liberal build and in A1. In A0, bit 2 of CTRL reads 0 and ignores writes.
 +
  Registers
  ---------
  
-@@ -324,7 +346,7 @@
+@@ -327,7 +352,7 @@
  ======  ================  ====  ===========  =========================================
  Offset  Name              Type  Reset        Function
  ======  ================  ====  ===========  =========================================
 -0x000   CTRL              RW    0x0000_0001  bit 0 LOOKUP_EN; bit 2 is kept free for a liberal window mode
 +0x000   CTRL              RW    0x0000_0001  bit 0 LOOKUP_EN, bit 2 LIBERAL (liberal window mode)
- 0x004   STATUS            RO    0x0000_0001  bit 0 CLEAR_BUSY, bit 1 ENGINE_BUSY
+ 0x004   STATUS            RO    0x0000_0001  bit 0 CLEAR_BUSY, bit 1 ENGINE_BUSY (equal to CMD_STATUS.BUSY)
  0x008   TIME_DIV          RW    0x0000_FFFF  bits 15:0, prescaler limit of TIME
  0x00C   TIME              RO    0            bits 15:0, coarse time
-@@ -340,7 +362,7 @@
+@@ -343,7 +368,7 @@
  0x038   KEY1_PORTS        RW    0
  0x03C   KEY1_PROTO        RW    0
  0x040   REC0 to REC15     RW    0            record bits 32i+31:32i at 0x040 + 4i
 -0x080   DROP_WINDOW_CNT   RW    0            DROP_WINDOW packets, saturating; a write clears it
-+0x080   DROP_WINDOW_CNT   RW    0            packets that failed the window checks, dropped or forwarded in liberal mode, saturating; a write clears it
++0x080   DROP_WINDOW_CNT   RW    0            packets that failed the window checks, dropped or forwarded in liberal mode (a DROP_STATE packet is not counted), saturating; a write clears it
  0x084   DROP_STATE_CNT    RW    0            DROP_STATE packets, saturating; a write clears it
  ======  ================  ====  ===========  =========================================
  
-@@ -442,6 +464,7 @@
+@@ -449,6 +474,7 @@
  a packet and a RECORD_WRITE of its record       a packet arriving after BUSY clears uses the new columns; one during the command may use either (free)
- RECORD_READ and packets of that connection      the result includes every packet that left the block before the command was written; packets in flight may or may not be included (free)
+ RECORD_READ and packets of that connection      the result includes every packet that left the block before the command was written; packets in the block during the command, or arriving before BUSY clears, may or may not be included (free)
  an engine command and line-rate traffic         packets are never delayed; the engine uses free memory cycles and may end with BUSY
-+a CTRL write and packets                        a packet whose beat 0 arrives after the write has completed uses the new LOOKUP_EN and LIBERAL; a packet in the block during the write may use either value (free)
++a CTRL write and packets                        a packet whose beat 0 arrives after the write has completed uses the new LOOKUP_EN and LIBERAL; a packet in the block during the write may take either value of each field (free)
  two AHB transfers                               performed in bus order
  an AHB transfer and a core reset                ERROR response, or performed before the reset; never performed after it
  an AHB transfer and a fabric reset              performed once or not at all, with its own address and data

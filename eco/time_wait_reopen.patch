@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -250,7 +250,7 @@
+@@ -251,7 +251,7 @@
  ======  ====  ====  ====  ====  ====  ====  ====  ====  ====
  Event   NONE  SS    SR    ES    FW    CW    LA    TW    CL
  ======  ====  ====  ====  ====  ====  ====  ====  ====  ====
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  SYNACK  IV    IV    SR    IV    IV    IV    IV    IV    IV
  FIN     IV    IV    FW    FW    LA    LA    LA    TW    CL
  ACK     ES    IV    ES    ES    CW    CW    TW    TW    CL
-@@ -273,7 +273,11 @@
+@@ -274,7 +274,11 @@
  
  A reopen (RO) sets the state to SYN_SENT and clears every field of both directions
  to 0 before the window step, so the SYN is learned as a new originator and the
