@@ -172,8 +172,8 @@ Second review
        relative to ``clk_core``. The parser cannot tell it from the pin, so a header
        sent just after the rise can lose beat 0 and leave a lone beat 1.
      - medium
-     - ``core_ready`` comes from a ready flop beside the synchronizer's second stage
-       and rises on the release edge. A header is accepted in a cycle with
+     - ``core_ready`` is driven by the synchronizer's second stage and rises on the
+       release edge. A header is accepted in a cycle with
        ``core_ready`` high, and a lone beat 1 is discarded.
      - bench ``reset_core``
 

@@ -423,10 +423,13 @@ Known limitations
 * The platform gives the SRAMs a typical view only, which is used at every corner
   with a derate of 10%. Every figure that includes an SRAM's timing or power is
   therefore an estimate: the arcs of the Liberty views at SS and FF that pass through
-  a macro, the power and the IR drop, which assume 4 mW for each SRAM.
+  a macro, the power and the IR drop, which assume about 4 mW for each SRAM.
 * The Liberty views are timing models. Hold across the block boundary is best
   checked flat, with the netlist, the constraints and the SPEF of each corner.
 * The connection record memory is not cleared by a reset. Its contents are never
   used before an INSERT has written them.
-* Under sustained traffic on one row of the connection table, an engine command that
-  needs the tracker's columns can end with BUSY. Firmware retries it.
+* A row of the connection table holds the connections with equal bit 8 of CONN.
+  Under unbroken line-rate traffic on one row, a RECORD_READ of a connection of that
+  row, and every INSERT while a seed of that row is pending, end with BUSY until the
+  row has a free cycle. Firmware can DELETE the connection that it installed last to
+  release the seed.

@@ -426,9 +426,9 @@ Resets
 ~~~~~~
 
 ``rst_core_n`` is asserted asynchronously and released through ``nat_reset_sync``,
-two flops with asynchronous reset on ``clk_core``. Beside the second stage a separate
-ready flop, also reset asynchronously, drives ``core_ready`` and ``core_up``. It falls
-as soon as the pin is asserted and rises on the same edge as the synchronized reset.
+two flops with asynchronous reset on ``clk_core``. The second stage also drives
+``core_ready`` and ``core_up``, so they fall as soon as the pin is asserted and rise
+on the edge that releases the synchronized reset.
 The parser cannot tell the release edge from the pin, because the synchronizer's
 delay depends on where the pin rises relative to ``clk_core``, so it takes the edge
 from ``core_ready`` instead. In ``scan_mode`` the synchronizer is bypassed and the pin
@@ -439,7 +439,7 @@ ASAP7 scan flops have no asynchronous reset. Both clocks must therefore run duri
 reset. Only control state is reset: valid bits, state machines, counters, handshake
 flags and the egress valid, first and verdict registers. Data registers have no
 reset, and each is qualified by a valid bit that is reset. Only the two reset
-synchronizer flops and the ready flop have an asynchronous reset.
+synchronizer flops have an asynchronous reset.
 
 ``rst_fabric_n`` is the AHB HRESETn. The fabric's reset controller releases it on a
 ``clk_fabric`` edge, so it is used directly as a synchronous reset and timed like the
@@ -603,8 +603,8 @@ Without the M7 straps nothing below M7 would reach the M9 pins. The M7 straps ar
 sparse because M7 is also the top signal layer.
 
 Static IR drop is limited to 2% of the supply on each rail, 14 mV at the typical
-corner's 0.70 V. The analysis adds 4 mW to each SRAM on top of the workload's power,
-64 mW for sixteen macros, and this figure is an estimate. Each net is fed at the
+corner's 0.70 V. In the analysis each SRAM draws about 4 mW, its Liberty power at
+1.2 GHz and 0.7 mW added, and this figure is an estimate. Each net is fed at the
 block's M9 pins. In a hierarchy the drops of the levels add, so the limit is divided
 between them. The block is signed off as one flat level, so its own grid takes the
 whole 2%.
@@ -626,9 +626,9 @@ test enable is ``scan_en``.
 Scan
 ----
 
-After synthesis every flop except the synchronizer flops and the ready flop is
-replaced by a scan flop (SDFH). After global placement the flops are stitched by
-location into chains 0 to 7 on ``clk_core`` and chain 8 on ``clk_fabric``. Every
+After synthesis every flop except the synchronizer flops is replaced by a scan
+flop (SDFH). After global placement the flops are stitched by location into chains
+0 to 7 on ``clk_core`` and chain 8 on ``clk_fabric``. Every
 chain is on one clock, so no lockup latch is needed. No chain ends on a synchronizer
 stage. The ASAP7 scan flop has only an inverted output, so a chain can invert the
 data that it shifts. Shift runs at 100 MHz in the ``scan_shift`` mode.
@@ -811,7 +811,7 @@ strap of each net within 1 um of its halo, or where a new strap would come withi
 rails are not used, because they would block M2 tracks. The setting
 ``PDN_CHANNEL_STRAPS`` turns the added straps on, and A0 builds without them.
 
-The drop is budgeted by layer with 4 mW for each SRAM. Before detailed routing,
+The drop is budgeted by layer with about 4 mW for each SRAM. Before detailed routing,
 ``make ir-estimate`` solves the grid of the global-route database with the mean power
 of each cell type from a sign-off run, and sign-off's analysis then checks the drop of
 the final database.
