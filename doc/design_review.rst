@@ -280,9 +280,9 @@ that covers each finding and what it gave.
        The TIME_WAIT change stays out, and the spare clusters and the 120 ps loop
        reserve are kept for it.
      - the bench of the patched copy with its liberal runs, coverage and mutants,
-       which pass in the derivative's sign-off in runs r22 and r28, and the tracker
-       loop margin of at least 120 ps (own check, 143.9 ps in r28). The whole
-       sign-off passes in r28 (SIGNOFF PASS, 28 passed).
+       which pass in the derivative's sign-off in runs r22, r28 and r29, and the
+       tracker loop margin of at least 120 ps (own check, 143.9 ps in r28 and r29).
+       The whole sign-off passes in r28 and r29 (SIGNOFF PASS, 28 passed).
    * - R20
      - Once the derivative is part of ``make signoff``, ``make -j 2`` would start its
        layout beside A0's. A detailed route peaks near 29 GB and the ECO stage's near
@@ -294,7 +294,8 @@ that covers each finding and what it gave.
      - the release run r22 of ``make signoff`` from an empty build folder: the
        derivative's layout began once A1's ECO had ended, and the machine's memory
        peaked at 45.2 GB, during A0's sign-off beside the liberal ECO script, with no
-       two detailed routes side by side.
+       two detailed routes side by side; in release run r29 the same order peaked at
+       40.2 GB.
    * - R21
      - 15% less than 56,439.9 um\ :sup:`2` is 47,973.9 um\ :sup:`2`, but the planned
        die width of 246.56 um gives 47,998 um\ :sup:`2`, and its core of 242.24 um is
@@ -303,7 +304,7 @@ that covers each finding and what it gave.
      - The core is 242.082 um (4,483 sites) and the die 246.402 x 194.670 um, or
        47,967 um\ :sup:`2`. The goal is at most 47,973 um\ :sup:`2`.
      - sign-off goal ``die_area_um2`` of the derivative: 47,967 um\ :sup:`2` in run
-       r22 and r28, which passes.
+       r22, r28 and r29, which passes.
    * - R22
      - The derivative draws A0's power from a smaller area, and wider rails would
        block M2 tracks.

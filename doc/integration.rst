@@ -415,7 +415,7 @@ The SRAM model is typical only, so the figures that rest on it are estimates, as
 Known limitations below. These are the SRAM arcs of the SS and FF views, which are
 derated from the typical view, and the SRAM power in the drop analysis. The
 derivative's measured figures and its sign-off verdict are given with its run in the
-README; it is signed off in run r28 at commit 10b55b9.
+README; it is signed off in release run r29 at commit 4bc22e1 (release 1.1).
 
 Known limitations
 -----------------

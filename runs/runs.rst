@@ -43,9 +43,11 @@ r26   61207f3  four builds     -64.9     -447.3    +5.3 FF    0         0      7
 r27   47fa0c0  compact, ECO    -1.4      -1.4      +5.7 FF    0         0      n/a         r27_compact_eco_trial.rst
 r28   10b55b9  compact, sign-  +20.0     0         +5.5 FF    0         0      7,718       r28_compact_signoff.rst
                off
+r29   4bc22e1  four builds,    +20.0     0         +5.5 FF    0         0      7,718       r29_release.rst
+               release 1.1
 ====  =======  ==============  ========  ========  =========  ========  =====  ==========  ===================================
 
-Rows r20 to r28 are the compact derivative, and r22's and r26's figures are the
+Rows r20 to r29 are the compact derivative, and r22's, r26's and r29's figures are the
 derivative's; their A0, liberal build and A1 equal r19's. Three records sit beside the runs:
 ``ir_breakdown_r13.rst`` splits the static drop of r13's sign-off by layer,
 ``a1_trial.rst`` records the respin scripts on r13's routed database, and
