@@ -32,7 +32,7 @@ passed, liberal and A1 30 each, the recorded figures among them), and run r22 at
 
 ![Routed layout](doc/images/autoharp_nat_final.png)
 
-The picture shows A0's final block of run r19 (byte for byte r16's and r17's) without its
+The picture shows A0's final block of run r19 (byte for byte r16's, r17's and the drawing of r29's) without its
 filler cells: key-table pairs west of the spine, record pairs east of it, the corridor
 between the macro rows and the power straps.
 
